@@ -283,16 +283,16 @@ Registers
 
 Addresses are word addresses.
 
-=======  ==============  ======  ===========  ======================================
-addr     name            access  reset        content
-=======  ==============  ======  ===========  ======================================
-0x0000   ``ID``          RO      0x50460102   [31:16] 0x5046, [15:8] version 1, [7:0] ``LINK_COLUMNS``
-0x0001   ``RADIUS2``     RW      0x00000400   [20:0] squared link radius; [31:21] read 0
-0x0002   ``RESOLUTION``  RW      0x00000010   [15:0] neutral resolution term; [31:16] read 0
-0x0003   ``STATUS``      W1C     0x00000002   [0] ``ALIGN_ERROR``, [1] ``RESET_SEEN``; writing 1 clears a bit
-0x0004   ``ALIGN_ERRORS``  RO    0            [15:0] slots with an alignment error, saturating at 0xFFFF
-0x0005   ``REGIONS``     RO      0            [31:0] accepted regions, wrapping
-=======  ==============  ======  ===========  ======================================
+=======  ================  ======  ==========  ==============================================
+addr     name              access  reset       content
+=======  ================  ======  ==========  ==============================================
+0x0000   ``ID``            RO      0x50460102  [31:16] 0x5046, [15:8] version 1, [7:0] ``LINK_COLUMNS``
+0x0001   ``RADIUS2``       RW      0x00000400  [20:0] squared link radius, [31:21] read 0
+0x0002   ``RESOLUTION``    RW      0x00000010  [15:0] neutral resolution term, [31:16] read 0
+0x0003   ``STATUS``        W1C     0x00000002  [0] ``ALIGN_ERROR``, [1] ``RESET_SEEN``, writing 1 clears a bit
+0x0004   ``ALIGN_ERRORS``  RO      0x00000000  [15:0] slots with an alignment error, saturating at 0xFFFF
+0x0005   ``REGIONS``       RO      0x00000000  [31:0] accepted regions, wrapping
+=======  ================  ======  ==========  ==============================================
 
 Where requests meet
 -------------------

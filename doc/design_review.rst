@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. A second round worked four more
+cases through the framing rules and the output format. Each finding below is
+a fault that was shown with a failing case. The plan and the interface note
+were fixed as the table says, and the last column names the testbench run
+(``+test=NAME``) or the flow step that covers it.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - Assembly reads sat in a fixed window of banks chosen by tag parity.
+       Legal frame spacings other than 8 (for example 8, 8, 9 for three
+       regions in 25 cycles) put a same-parity write burst into that window,
+       the read waited past the life of the result hold register, and tracks
+       took the next region's energies.
+     - Frames start on a slot grid of ``16 / LINK_COLUMNS`` cycles, and empty
+       slots are allowed. Banks are chosen by slot parity and words by slot
+       count, so the schedule is fixed and no access waits. An off-grid frame
+       is an alignment error.
+     - ``workload``, ``empty_slots``, ``align_errors``; the wrappers'
+       assertion on read and write in one cycle
+   * - DR-2
+     - high
+     - The assembly copies are written one station later (cycles 3 to 10), so
+       at full rate slot s+4's last write met slot s's first assembly read at
+       cycle 42.
+     - The schedule is written from the delayed copy: assembly reads at 43 to
+       50, last candidate at 54, latency 47, overwrite from 67.
+     - ``workload`` with all 16 tracks valid and energies that differ between
+       regions; the wrappers' assertion
+   * - DR-3
+     - high
+     - Per-region values lived shorter than the pipeline: the front track
+       register moved to region r+1 while r's last column sums still masked
+       pT with it, r+1's link bits overwrote r's before r's shares came back,
+       and the neutral results were needed 17 cycles after they were made.
+     - A pT copy trails the front register, the link bits are delayed to meet
+       their shares, and the neutral results are delayed to the assembly.
+       About 1,800 flops, counted in the cell budget.
+     - ``neighbours``: full rate, neighbouring regions that differ strongly,
+       the largest radius so that every track links every cluster
+   * - DR-4
+     - medium
+     - Radius and resolution were copied at the start of each link phase, but
+       region r's last columns are compared after r+1's copy, so a write
+       between two starts split a region between two radii.
+     - Both values are copied when the region's first column reaches the stage
+       that uses each. The interface note gives the last write that a region
+       sees.
+     - ``config_writes``: writes at every offset around a link phase, with
+       distances and E - sum between the old and new values in the first and
+       last columns
+   * - DR-5
+     - high
+     - A frame with a repeated, skipped or mismatched tag wrote into banks
+       addressed by its tag and overwrote a region in flight.
+     - Tags and the pairing of the streams are checked, and addressing is by
+       slot, so even an accepted frame lands only where no other region
+       lives.
+     - ``align_errors``: repeated, skipped and mismatched tags and a lone
+       frame, neighbours bit-exact, the error counter rising by one each
+   * - DR-6
+     - medium
+     - A core reset forced ``ctl_ack`` low while ``ctl_req`` was still high,
+       leaving a 2 ns acknowledge that a slow hub may or may not see.
+     - A reset never cuts a handshake. An acknowledged access keeps its
+       acknowledge and read data until the request falls, a request not yet
+       acknowledged waits for the end of reset, and ``STATUS.RESET_SEEN``
+       records the reset.
+     - ``control``: a hub model on its own clock with ``rst_n`` asserted at
+       every core cycle from request to acknowledge release, for a read and a
+       write
+   * - DR-7
+     - medium
+     - Synchronous resets could not reach flops behind closed or unknown clock
+       gates after power-up, and uneven reset stations would release the two
+       writers on different edges.
+     - Reset forces every clock gate open, and the synchronized reset reaches
+       every group through the same number of stages. The release edge at the
+       ports is stated once.
+     - ``reset``: reset in mid-traffic, a frame pair and a control request in
+       the first cycle after release; the four-state reset run; gate-level
+       runs from random starts
+   * - DR-8
+     - medium
+     - The plan's 60 um reach per stage made the 3-cycle feedthrough (about
+       200 um) infeasible, and its port budgets were 40 to 200 ps too
+       generous.
+     - Reach taken from the kit's RC and slow Liberty (about 0.85 ps/um
+       repeated, 200 ps for a 16-way broadcast over 110 um). Port budgets
+       corrected to 480, 385, 350 and 300 ps.
+     - Placed-database timing of the feedthrough, broadcasts and fan-back at
+       the slow corner; the bus plan against the routed database
+   * - DR-9
+     - medium
+     - The requirements' macro powers were to be added on top of the kit
+       views, which already carry about 2.8 mW per macro, counting about
+       67 mW instead of 22.4 mW.
+     - The analysis uses the kit views, and a goal holds the total macro
+       power at or above 22.4 mW.
+     - The IR run at the workload's power, with ``macro_power_mw`` and
+       ``ir_drop_pct`` on both rails
+   * - DR-10
+     - low
+     - Four track link macros with pins on one edge make an 86 um column that
+       does not fit the 59 um notch wall, and placed in the west leg they
+       push the grid's density to about 50% while the foot sits near 20%.
+     - The track link copy goes in the foot against the neck as two
+       back-to-back pairs, and its read bus turns the inner corner through the
+       return station.
+     - The floorplan check in CI (macro places, keep-outs, pin sides); the
+       global-placement density and overflow
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-11
+     - high
+     - The slot grid was started by the release of an asynchronous reset that
+       the neighbours cannot see. A reset in mid-traffic released on an
+       arbitrary cycle, every later frame fell off the grid, and nothing
+       realigned the two sides.
+     - After a reset the grid is set by the first edge at which both streams
+       start a frame with equal tags.
+     - ``reset``: neighbours restart their frames at an arbitrary phase after
+       the reset
+   * - DR-12
+     - high
+     - A short frame cannot be seen on its first beat. Checked only there, the
+       slot stayed live and its missing beats were read from an older region.
+     - All 8 beats are checked, and an error found late cancels the slot
+       before its link load. Earlier beats may have been written into the
+       slot's own banks, which no other region uses.
+     - ``align_errors``: a track frame whose valid falls after beat 4
+   * - DR-13
+     - medium
+     - The expected tag after an error or a reset was not defined. Compared
+       with the last accepted tag, one lost frame rejected the next 255.
+     - After a reset and after every alignment error, the next good pair is
+       accepted whatever its tag, and the sequence restarts from it.
+     - ``align_errors`` (recovery after each error), ``reset``
+   * - DR-14
+     - medium
+     - ``cand_last`` was not defined when the region's last output beat has no
+       valid lane, so a receiver could miss the end of a sparse region.
+     - Every accepted region gives exactly 8 output beats, ``cand_region`` on
+       all 8 and ``cand_last`` on the eighth, with or without valid lanes.
+     - ``arithmetic`` (regions with few objects), every run's beat-by-beat
+       check

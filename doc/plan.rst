@@ -1,0 +1,225 @@
+BOLSTER-PFL design plan
+=======================
+
+BOLSTER-PFL is one slice of the level-1 trigger correlator's particle-flow
+linker. Six slices sit on the chip. Each takes one detector region of 16
+tracks and 16 hadronic clusters every 8 cycles, links every track to every
+cluster whose squared distance in eta and phi lies within a programmable
+radius, shares each cluster's energy among its linked tracks in proportion to
+their pT, and emits 16 charged candidates and up to 16 neutral ones. The block
+is built flat in ASAP7 at 1.0 GHz, with about 52,000 standard cells and 16
+SRAM macros. The ports, records, arithmetic, framing rules, register map and
+port timing are given in the interface note, which is the reference for
+verification. This plan covers how the block does it.
+
+Names
+-----
+
+=====================  ==========================================================
+item                   name
+=====================  ==========================================================
+level and top module   ``bolster_pfl`` (flat, the only level)
+clock                  ``clk``, 1.0 ns in mode ``func``, 10 ns in mode ``shift``
+reset                  ``rst_n``, active low, asynchronous
+sizing parameter       ``LINK_COLUMNS`` in ``bolster_pfl_pkg``, 2 as built, 1 allowed
+=====================  ==========================================================
+
+Rate and slots
+--------------
+
+A region has 16 cluster columns, and the link array takes ``LINK_COLUMNS`` of
+them a cycle, so a slot lasts ``S = 16 / LINK_COLUMNS`` cycles. With two
+columns a slot is 8 cycles, the same as an input frame, and a 25-cycle bunch
+crossing holds three regions (24 cycles) with one cycle to spare. The
+neighbours fill the spare cycles with empty slots.
+
+Every schedule inside the block is fixed relative to the slot in which a
+region arrives, so no access ever waits and no region is ever stalled. This is
+what makes the memory banking below safe for any pattern of empty slots
+(design review DR-1).
+
+Units
+-----
+
+=======================  ====================================================================
+unit                     what it does
+=======================  ====================================================================
+``region_writer`` (2)    input registers, frame and tag checks on all 8 beats, writes both copies
+``region_sequencer``     slot grid, region acceptance, per-slot state, read schedules, tag queue
+``cluster_stage``        stages the cluster link reads and broadcasts two columns a cycle
+``track_tile`` (16)      track registers, pT copy, pair units, delayed link bits, share accumulator
+``pair_unit`` (32)       wrapped dphi, deta, the squares and the radius compare
+``column_sum`` (2)       masked 16-input pT sum, link count, neutral test, delayed neutral results
+``share_divider`` (2)    pipelined energy over sum, saturating 16-bit share
+``candidate_assembly``   reads the assembly copies, two pT x share-sum multipliers, output register
+``feedthrough``          three register stages for the 137-bit stream
+``control_port``         request synchronizer and four-phase handshake
+``config_regs``          register map, status and counters
+``reset_tree``           reset synchronizer and its distribution, one stage a group
+wrappers                 ``sram_track``, ``sram_cluster``, ``clock_gate``, ``sync_2ff``
+=======================  ====================================================================
+
+Pipeline
+--------
+
+The timeline below is for one region at full rate with ``LINK_COLUMNS`` = 2.
+Cycle 0 is the cycle in which the first beat is at the ports, so that beat is
+sampled at the first edge of cycle 1 (edge ``F`` of the interface note).
+
+.. TIMELINE
+
+Every value that belongs to a region travels with that region's columns,
+because the pipeline is deeper than a slot (design review DR-3). The pT used
+by the column sums is a copy that trails the tile's front register by the
+depth of the pair unit. The link bits are delayed in each tile until the
+shares of their columns come back from the dividers. The neutral results are
+delayed inside ``column_sum`` until the assembly reads them. The squared
+radius and the resolution term are copied into the pipeline by a start strobe
+that travels with column 0, so each region sees one value of each (DR-4).
+
+Memories
+--------
+
+================  =====  ==========================================  ==============================
+macro             count  arrangement                                 address
+================  =====  ==========================================  ==============================
+fakeram7_128x64   8      {link, assembly} x {even, odd slot} x lane  slot count [3:0], beat [2:0]
+fakeram_32x46     8      {link, assembly} x {even, odd slot} x lane  slot count [1:0], beat [2:0]
+================  =====  ==========================================  ==============================
+
+Each macro is single-port with a registered read. The bank is chosen by the
+parity of the slot and the word by the slot count and the beat, never by the
+tag, so a region's data sit where no other region in flight writes (DR-5). A
+slot's link-copy writes fall in cycles 2 to 9 and its assembly-copy writes in
+cycles 3 to 10, one station later. The next slot writes the other bank. The
+link copy is read in cycles 10 to 17 and the assembly copy in cycles 43 to 50,
+both while only the other bank is written (DR-2). At full rate every macro is
+busy in every cycle, and each wrapper asserts that its macro never sees a read
+and a write in one cycle.
+
+A cluster bank holds 4 slots of one parity, so slot ``s + 8`` overwrites slot
+``s`` from cycle 66 (67 for the assembly copy), 16 cycles after the last read
+at 50. A track bank holds 16 slots and is far from being overwritten in
+flight.
+
+The kit ships no simulation model for ``fakeram7_128x64``, and its model of
+``fakeram_32x46`` ORs new data into the old word. The project keeps its own
+models of both, with the pins of their LEF views. Both macros have only a
+typical timing view, which is derated by 10%, so every figure that rests on
+them is an estimate.
+
+Sizes
+-----
+
+The cell estimate by unit with ``LINK_COLUMNS`` = 2 is about 46,000 before
+scan and about 54,000 after scan, repair and the clock tree: pair units
+22,000, tile registers and delays 4,500, staging 1,000, sums and neutral
+delays 4,000, dividers 4,000, accumulators and holds 2,500, multipliers 2,000,
+writers, sequencer and stations 3,500, assembly and output 1,000, feedthrough
+500, control and reset 1,000. With one column it is about 30,000 cells. The
+measured counts by unit are in the run records.
+
+The macros take 8 x 16.72 x 21.6 um plus 8 x 6.08 x 11.2 um, about
+3,430 um2. With about 7,600 um2 of cells, 48% utilization over the L gives a
+core of about (7,600 + 3,430) / 0.48 = 23,000 um2. The notch removes
+0.40 x 0.45 = 18% of the bounding box, so the box is about 23,000 / 0.82 =
+28,000 um2, and at 1.6:1 it is about 212 x 132 um. The outline is set again
+from the measured cell area at RTL freeze.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a 1,000 ps cycle loses 30 ps of setup
+uncertainty and 5% of derate on the data and clock paths, and a scan flop's
+clock-to-output and setup take about 90 ps more. About 760 ps (RVT) to 800 ps
+(LVT) of logic and wire remain for each stage. A repeated wire on M4 to M7
+costs about 0.85 ps/um, so the 200 um feedthrough path takes about 170 ps and
+a 16-way broadcast over 110 um of routed length about 200 ps with its tree.
+Every broadcast (cluster columns, shares, the squared radius) and the track
+read bus round the inner corner therefore gets a register stage of its own.
+
+Port budgets count from the mean clock arrival at the registers. After the
+input or output delay, uncertainty, derate, clock-to-output or setup and the
+30 ps window that the port registers may stand from the mean, about 480 ps of
+logic and wire remain for ``trk_*`` and ``ft_in``, 385 ps for ``clu_*``,
+350 ps for ``cand_*`` and 300 ps for ``ft_out``. Every port register is
+therefore placed at its pins, with nothing but a buffer between.
+
+The feedthrough crosses about 200 um from the notch wall to the southwest
+corner in exactly 3 cycles. Its stages sit at the wall pins, near the middle
+of the path and at the southwest corner, so each leg is about 100 um.
+
+Floorplan
+---------
+
+The outline is an L: a 1.6:1 bounding box with a notch that removes the
+northeast 40% of the width and 45% of the height. The regionizer of the
+neighbouring slice sits in the notch.
+
+* The 16 track tiles form a 4 x 4 grid in the west leg, with
+  ``cluster_stage``, the column sums and the dividers at its centre, so every
+  broadcast leaves the centre over at most about 110 um of routed length.
+* The cluster link copy stands as a column on the west edge, pins facing
+  east, next to the cluster input and the staging.
+* The track link copy sits in the foot against the neck, under the notch
+  floor, as two back-to-back pairs with pins facing west and east (DR-10). Its
+  read bus turns the inner corner into the grid through the return station.
+* The track assembly copy sits in the foot near the east end of the south
+  edge, and the cluster assembly copy along the south edge west of the
+  candidate pins, both next to ``candidate_assembly``.
+* The control port, reset and test logic sit under the north edge of the west
+  leg.
+* Macros are placed flush with an edge or back to back, pins facing their
+  logic, with halos, so that no row shorter than the tap rule is left beside
+  them.
+
+=====================  ==========================================
+edge                   ports
+=====================  ==========================================
+west                   ``clu_*``
+notch floor            ``trk_*``
+notch wall             ``ft_in``, and ``clk`` at the inner corner
+south, west end        ``ft_out``
+south, east half       ``cand_*``
+north of the west leg  ``ctl_*``, ``rst_n``, ``scan_*``, ``test_mode``
+=====================  ==========================================
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 rails,
+M5 and M6 straps that also cross the macros' M4 supply pins, and an M8 and M9
+mesh whose M9 straps are the block's supply pins.
+
+Clocks and test
+---------------
+
+The clock enters at the inner corner of the L, about 40 um from its centroid,
+which keeps the tree's longest branch short. Every pipeline group has a clock
+gate (the ASAP7 ``ICGx1`` cell behind ``clock_gate``) whose test pin takes
+``scan_en``. The macros need 50 ps of hold on every input at every corner, so
+they are clocked about 60 ps ahead of the registers that drive them rather
+than given hold buffers on about 1,000 pins; their 218 ps read access absorbs
+the offset. Port registers stay within the clock check's window of the mean
+arrival.
+
+Full scan uses 8 chains of muxed scan flops, stitched by location after the
+first global placement. The ASAP7 scan flops have only an inverted output, so
+the chains invert. Mode ``shift`` holds ``scan_en`` high and shifts at
+100 MHz.
+
+Reset
+-----
+
+``rst_n`` passes a two-stage synchronizer of ordinary flops, then one shared
+register stage and one stage for each group, so every group enters and leaves
+reset on the same edge (DR-7). Every other reset is synchronous, and a reset
+forces each clock gate open so that gated flops see it. The exact edges at the
+ports are in the interface note.
+
+Control
+-------
+
+The hub's request is synchronized in two stages. Address, direction and data
+are stable by the protocol once the synchronized request is high, so they are
+sampled then without synchronizers of their own. The access is performed one
+cycle before the acknowledge rises. A core reset never cuts a handshake
+(DR-6), and a write that meets a hardware update of the same status bit loses
+to it.
