@@ -229,7 +229,8 @@ samples it at edge ``n+3``: exactly 3 cycles port to port. The block neither
 reads nor changes the beat. Each stage takes data only with a valid beat, so
 while ``ft_out[136]`` is low, ``ft_out[135:0]`` keeps the data of the last
 valid beat that left. A beat sampled while the block is in reset is dropped,
-and ``ft_out[136]`` is low in reset.
+and ``ft_out[136]`` is low in reset. After power-up, ``ft_out[135:0]`` is undefined until
+the first valid beat leaves.
 
 Reset
 -----
@@ -274,7 +275,8 @@ runs on its own clock.
    and ``ctl_rdata`` change to zero at edge ``t + 2``. The hub waits for
    ``ctl_ack`` low before its next request.
 
-``ctl_rdata`` is zero except while ``ctl_ack`` is high after a read. A write
+``ctl_rdata`` is zero except from the edge at which a read is performed until
+``ctl_ack`` falls. A write
 to an address without a register, or to a read-only register, is
 acknowledged and changes nothing. A read of such an address returns zero.
 
@@ -297,19 +299,27 @@ addr     name              access  reset       content
 Where requests meet
 -------------------
 
-==========================================  ==========================================
-case                                        outcome
-==========================================  ==========================================
-``STATUS`` write of 1 at the edge where     the bit stays set, so no event is lost
-the hardware sets the same bit
-read of a counter at the edge where it      the read returns the value from before the
-counts                                      edge
-``RADIUS2`` or ``RESOLUTION`` write while   the region keeps one value throughout, as
-a region is in the link phase               given under Timing at the ports
-request during reset                        waits and is performed after reset, from
-                                            edge ``k + 4``
-acknowledged access when reset starts       ``ctl_ack`` and ``ctl_rdata`` held until
-                                            ``ctl_req`` falls
-frame pair sampled at edge ``k + 4``        accepted, and sets the slot grid
-frame pair that starts before ``k + 4``     ignored, not counted
-==========================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - outcome
+   * - ``STATUS`` write of 1 at the edge where the hardware sets the same bit
+     - the bit stays set, so no event is lost
+   * - read of a counter at the edge where it counts
+     - the read returns the value from before the edge
+   * - ``RADIUS2`` or ``RESOLUTION`` write while a region is in the link phase
+     - the region keeps one value throughout, as given under Timing at the ports
+   * - request during reset
+     - waits and is performed after reset, from edge ``k + 4``
+   * - acknowledged access when reset starts
+     - ``ctl_ack`` and ``ctl_rdata`` held until ``ctl_req`` falls
+   * - reset between a read's access and its acknowledge
+     - ``ctl_rdata`` returns to zero with the reset, and the access is performed again after it
+   * - ``STATUS`` write that waited through a reset
+     - performed after the reset, so it can clear the ``RESET_SEEN`` bit that the reset set
+   * - frame pair sampled at edge ``k + 4``
+     - accepted, and sets the slot grid
+   * - frame pair that starts before ``k + 4``
+     - ignored, not counted
