@@ -148,7 +148,8 @@ slot ``n`` then starts ``n*S`` edges later until the next reset. Before that
 edge every beat is ignored and nothing is counted. This lets the neighbours
 restart their frames in their own phase after any reset of the block.
 
-A frame is 8 beats sampled at consecutive edges from the first edge of a slot,
+``*_first``, ``*_region`` and ``*_data`` are ignored on an edge at which
+``*_valid`` is low. A frame is 8 beats sampled at consecutive edges from the first edge of a slot,
 with ``*_valid`` high on all 8, ``*_first`` high on the first only, and one
 tag on all 8. Each lane carries its own valid bit, so a region with fewer
 objects is padded with null records.
@@ -253,8 +254,8 @@ first edge at which it is sampled high again. Then:
 * A reset never cuts a control handshake. An acknowledged access keeps
   ``ctl_ack`` and ``ctl_rdata`` until ``ctl_req`` falls. A request that is not
   yet acknowledged waits, and is performed after the reset ends, at edge
-  ``k + 4`` at the earliest. A write acknowledged before the reset is lost to
-  it, which ``STATUS.RESET_SEEN`` tells the hub.
+  ``max(s + 2, k + 4)``, and acknowledged one edge later. A write acknowledged
+  before the reset is lost to it, which ``STATUS.RESET_SEEN`` tells the hub.
 
 Control port
 ------------
@@ -283,7 +284,7 @@ acknowledged and changes nothing. A read of such an address returns zero.
 Registers
 ---------
 
-Addresses are word addresses.
+Addresses are word addresses. Bits that the table does not name read 0.
 
 =======  ================  ======  ==========  ==============================================
 addr     name              access  reset       content
@@ -312,7 +313,7 @@ Where requests meet
    * - ``RADIUS2`` or ``RESOLUTION`` write while a region is in the link phase
      - the region keeps one value throughout, as given under Timing at the ports
    * - request during reset
-     - waits and is performed after reset, from edge ``k + 4``
+     - waits and is performed after reset, at edge ``max(s + 2, k + 4)``
    * - acknowledged access when reset starts
      - ``ctl_ack`` and ``ctl_rdata`` held until ``ctl_req`` falls
    * - reset between a read's access and its acknowledge
