@@ -1,0 +1,48 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+DESIGN := bolster_pfl
+PACKAGE := rtl/$(DESIGN)_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# SLOW CORNER LIBRARIES
+# RVT first, since the first library sets the units, and the macros last.
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS := fakeram7_128x64 fakeram_32x46
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
+    $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+
+PLACE_DEF ?= build/place/$(DESIGN).def
+PLACE_NETLIST ?= build/place/$(DESIGN).v
+CLEAN_DIRS := build/signoff
+SIGNOFF_JOBS ?= 4
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+	python3 scripts/vt_mix.py $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/vt_mix.txt
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early:
+	test -s $(PLACE_DEF)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml --early $(PLACE_DEF)
+
+# CI FLOW
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+clean:
+	rm -rf $(CLEAN_DIRS)
+
+.PHONY: synth early ci-flow clean

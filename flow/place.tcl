@@ -1,0 +1,56 @@
+set flow_dir [file dirname [info script]]
+set out_dir $::env(PLACE_DIR)
+source $flow_dir/load.tcl
+read_db $::env(FLOORPLAN_ODB)
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# FIRST PLACEMENT
+# Only for the locations that the scan chains are stitched by.
+set started [clock seconds]
+global_placement -density $::env(PLACE_DENSITY)
+set first_seconds [expr {[clock seconds] - $started}]
+
+# SCAN CHAINS
+source $flow_dir/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+set started [clock seconds]
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+set second_seconds [expr {[clock seconds] - $started}]
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+set report [open $out_dir/timing.rpt w]
+puts $report "first placement $first_seconds s, timing-driven placement $second_seconds s"
+close $report
+report_worst_slack -max -digits 1 >> $out_dir/timing.rpt
+report_wns -digits 1 >> $out_dir/timing.rpt
+report_tns -digits 1 >> $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {input_pin net fanout} >> $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {input_pin} -format json \
+  > $out_dir/paths.json
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/timing.rpt
+report_design_area >> $out_dir/timing.rpt
+puts [exec cat $out_dir/timing.rpt]
+
+# CHECKS
+check_setup -verbose > $out_dir/check_setup.rpt
+
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "place: $floating supply pins are on no net"
+}
+
+write_db $::env(PLACE_ODB)
+write_def $::env(PLACE_DEF)
+write_verilog $::env(PLACE_NETLIST)

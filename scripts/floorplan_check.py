@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+# The outline is sized for the netlist after the scan swap. Cells that placement repair inserts
+# (SOURCE TIMING) are left out of the figure, and its resizing is what the band allows above.
+UTILIZATION_BELOW = 1.0
+UTILIZATION_ABOVE = 1.5
+PIN_LAYERS = {"M4", "M5", "M6", "M7"}
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+ORIENTATION = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+
+# Port prefixes and the edge of the L that each must lie on.
+PIN_EDGES = [
+    ("clu_", "west"),
+    ("trk_", "floor"),
+    ("ft_in", "wall"),
+    ("clk", "wall"),
+    ("ft_out", "south"),
+    ("cand_", "south"),
+    ("ctl_", "north"),
+    ("rst_n", "north"),
+    ("scan_", "north"),
+    ("test_mode", "north"),
+]
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).split("#")[0].strip()
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif name and words[:1] == ["SIZE"]:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"no {name} section")
+    return [item for item in re.split(r";\s*\n", match.group(1)) if item.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    design["dbu"] = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    points = re.search(r"^DIEAREA (.*?);", text, re.M).group(1)
+    design["die"] = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", points)]
+    design["rows"] = [
+        (int(m[0]), int(m[1]), int(m[2]), int(m[3]))
+        for m in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+)", text, re.M)
+    ]
+    row_step = re.search(r"^ROW \S+ \S+ \d+ \d+ \S+ DO \d+ BY \d+ STEP (\d+)", text, re.M)
+    design["site"] = int(row_step.group(1)) if row_step else 0
+
+    components = {}
+    for item in section(text, "COMPONENTS"):
+        match = re.match(r"\s*- (\S+) (\S+)", item)
+        placed = re.search(r"\+ (PLACED|FIXED|COVER) \(\s*(-?\d+) (-?\d+)\s*\) (\S+)", item)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", item)
+        components[match.group(1).replace("\\", "")] = {
+            "master": match.group(2),
+            "repair": "+ SOURCE TIMING" in item,
+            "status": placed.group(1) if placed else None,
+            "x": int(placed.group(2)) if placed else None,
+            "y": int(placed.group(3)) if placed else None,
+            "orient": ORIENTATION.get(placed.group(4)) if placed else None,
+            "halo": tuple(int(value) for value in halo.groups()) if halo else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for item in section(text, "PINS"):
+        name = re.match(r"\s*- (\S+)", item).group(1).replace("\\", "")
+        if "USE POWER" in item or "USE GROUND" in item:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        placed = re.search(r"\+ (PLACED|FIXED|COVER) \(\s*(-?\d+) (-?\d+)\s*\)", item)
+        pins[name] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(placed.group(2)) if placed else None,
+            "y": int(placed.group(3)) if placed else None,
+        }
+    design["pins"] = pins
+
+    nets = {}
+    for item in section(text, "NETS"):
+        name = re.match(r"\s*- (\S+)", item).group(1).replace("\\", "")
+        nets[name] = [(a.replace("\\", ""), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])]
+    design["nets"] = nets
+    return design
+
+
+def polygon_area(points):
+    total = 0
+    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+        total += x1 * y2 - x2 * y1
+    return abs(total) / 2
+
+
+def l_edges(die):
+    """Name the six edges of an L with its notch in the northeast."""
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
+        return None
+    (left, notch_x, right), (bottom, notch_y, top) = xs, ys
+    if (right, top) in die or (notch_x, notch_y) not in die:
+        return None
+    return {
+        "west": ("x", left, bottom, top),
+        "south": ("y", bottom, left, right),
+        "east": ("x", right, bottom, notch_y),
+        "floor": ("y", notch_y, notch_x, right),
+        "wall": ("x", notch_x, notch_y, top),
+        "north": ("y", top, left, notch_x),
+    }
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+        return condition
+
+
+def check_outline(design, settings, sizes, check):
+    dbu = design["dbu"]
+    die = design["die"]
+    edges = l_edges(die)
+    if not check.expect(edges, f"the die is not an L with its notch in the northeast: {die}"):
+        return None
+    width = edges["south"][3] - edges["south"][2]
+    height = edges["west"][3] - edges["west"][2]
+    notch_width = (edges["floor"][3] - edges["floor"][2]) / width
+    notch_height = (edges["wall"][3] - edges["wall"][2]) / height
+    aspect = float(settings["OUTLINE_ASPECT"])
+    check.expect(abs(width / height - aspect) < 0.02, f"bounding box is {width / height:.3f}:1, not {aspect}:1")
+    check.expect(abs(notch_width - float(settings["NOTCH_WIDTH"])) < 0.01, f"notch takes {notch_width:.3f} of the width")
+    check.expect(abs(notch_height - float(settings["NOTCH_HEIGHT"])) < 0.01, f"notch takes {notch_height:.3f} of the height")
+
+    # The core is the die inset by the margin: an L has five convex corners and one concave.
+    margin = float(settings["CORE_MARGIN"]) * dbu
+    perimeter = 2 * (width + height)
+    core_area = (polygon_area(die) - perimeter * margin + 4 * margin * margin) / dbu / dbu
+
+    cells = macros = repair = 0.0
+    for name, component in design["components"].items():
+        size = sizes.get(component["master"])
+        if not check.expect(size, f"no LEF size for {component['master']}"):
+            continue
+        if component["master"] in (settings["TRACK_MACRO"], settings["CLUSTER_MACRO"]):
+            macros += size[0] * size[1]
+        elif component["repair"]:
+            repair += size[0] * size[1]
+        else:
+            cells += size[0] * size[1]
+    utilization = 100 * (cells + macros) / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
+    check.expect(low <= utilization <= high, f"utilization {utilization:.2f}% is outside {low:.1f} to {high:.1f}%")
+    print(f"outline      {width / dbu:.2f} x {height / dbu:.2f} um, L core {core_area:.0f} um2")
+    print(f"utilization  {utilization:.2f}% (cells and taps {cells:.0f}, macros {macros:.0f} um2; band {low:.1f} to {high:.1f}%)")
+    print(f"             {100 * (cells + macros + repair) / core_area:.2f}% with the {repair:.0f} um2 that repair inserted")
+    return edges
+
+
+def check_macros(design, settings, sizes, edges, check):
+    dbu = design["dbu"]
+    halo_x = round(float(settings["MACRO_ROWS_HALO_X"]) * dbu)
+    halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * dbu)
+    margin = round(float(settings["CORE_MARGIN"]) * dbu)
+    core_left = edges["west"][1] + margin
+    core_bottom = edges["south"][1] + margin
+    wall = edges["wall"][1] - margin
+    floor = edges["floor"][1] - margin
+    groups = {
+        "cluster_link": (settings["CLUSTER_MACRO"], settings["MACRO_LINK_PATTERN"]),
+        "track_link": (settings["TRACK_MACRO"], settings["MACRO_LINK_PATTERN"]),
+        "track_assembly": (settings["TRACK_MACRO"], settings["MACRO_ASSEMBLY_PATTERN"]),
+        "cluster_assembly": (settings["CLUSTER_MACRO"], settings["MACRO_ASSEMBLY_PATTERN"]),
+    }
+    row_height = round(sizes[settings["TAP_CELL_NAME"]][1] * dbu)
+    boxes = []
+    for group, (master, pattern) in groups.items():
+        members = [
+            (name, component)
+            for name, component in design["components"].items()
+            if component["master"] == master and fnmatch.fnmatchcase(name, pattern)
+        ]
+        if not check.expect(len(members) == 4, f"{group}: {len(members)} macros, expected 4"):
+            continue
+        width, height = (round(value * dbu) for value in sizes[master])
+        for name, component in members:
+            check.expect(component["status"] == "FIXED", f"{name} is not fixed")
+            halo = component["halo"]
+            check.expect(
+                halo is not None and halo[0] >= halo_x and halo[2] >= halo_x and halo[1] >= halo_y and halo[3] >= halo_y,
+                f"{name} has halo {halo}, expected at least {halo_x} {halo_y}",
+            )
+            boxes.append((name, component["x"], component["y"], component["x"] + width, component["y"] + height))
+        by_place = sorted(members, key=lambda item: (item[1]["y"], item[1]["x"]))
+        orients = [component["orient"] for _, component in by_place]
+        xs = [component["x"] for _, component in by_place]
+        ys = [component["y"] for _, component in by_place]
+
+        # Pins sit on the west side of an R0 macro, so MY turns them east.
+        if group == "cluster_link":
+            check.expect(orients == ["MY"] * 4, f"{group}: orientations {orients}, pins must face east")
+            check.expect(set(xs) == {core_left}, f"{group}: not flush with the west edge")
+        elif group == "track_assembly":
+            by_x = [component for _, component in sorted(members, key=lambda item: item[1]["x"])]
+            check.expect(
+                [component["orient"] for component in by_x] == ["MY", "R0", "MY", "R0"],
+                f"{group}: orientations {[component['orient'] for component in by_x]} west to east, pins must face each other in pairs",
+            )
+            check.expect(set(ys) == {core_bottom}, f"{group}: not flush with the south edge")
+            check.expect(by_x[2]["x"] - by_x[1]["x"] == width, f"{group}: middle pair not back to back")
+        else:
+            check.expect(orients == ["R0", "MY", "R0", "MY"], f"{group}: orientations {orients}, pairs must stand back to back")
+            check.expect(xs[1] - xs[0] == width and xs[3] - xs[2] == width, f"{group}: pairs not back to back")
+            if group == "track_link":
+                check.expect(xs[0] == wall, f"{group}: not against the neck")
+                check.expect(floor - (ys[2] + height) <= halo_y, f"{group}: rows left under the notch floor")
+            else:
+                check.expect(ys[0] == core_bottom, f"{group}: not flush with the south edge")
+
+    # Each macro lies in the core and overlaps no other.
+    for index, (name, x1, y1, x2, y2) in enumerate(boxes):
+        inside_foot = x1 >= core_left and x2 <= edges["east"][1] - margin and y1 >= core_bottom and y2 <= floor
+        inside_leg = x1 >= core_left and x2 <= wall and y1 >= core_bottom and y2 <= edges["north"][1] - margin
+        check.expect(inside_foot or inside_leg, f"{name} is not inside the core")
+        for other, u1, v1, u2, v2 in boxes[index + 1:]:
+            check.expect(x2 <= u1 or u2 <= x1 or y2 <= v1 or v2 <= y1, f"{name} overlaps {other}")
+
+    # Keep-outs: no row within a macro's halo.
+    for name, x1, y1, x2, y2 in boxes:
+        for row_x, row_y, count, _ in design["rows"]:
+            row_x2 = row_x + count * design["site"]
+            if row_y < y2 + halo_y and row_y + row_height > y1 - halo_y and row_x < x2 + halo_x and row_x2 > x1 - halo_x:
+                check.expect(False, f"a row at ({row_x}, {row_y}) enters the halo of {name}")
+                break
+    print(f"macros       {len(boxes)} placed, halos {halo_x / dbu} x {halo_y / dbu} um")
+
+
+def check_pins(design, edges, check):
+    dbu = design["dbu"]
+    tolerance = round(0.5 * dbu)
+    width = edges["south"][3]
+    placed = 0
+    for name, pin in design["pins"].items():
+        edge = next((edge for prefix, edge in PIN_EDGES if name.startswith(prefix)), None)
+        if not check.expect(edge, f"pin {name} has no edge in the table"):
+            continue
+        if not check.expect(pin["x"] is not None, f"pin {name} is not placed"):
+            continue
+        check.expect(pin["layer"] in PIN_LAYERS, f"pin {name} is on {pin['layer']}")
+        axis, fixed, start, end = edges[edge]
+        along, across = (pin["y"], pin["x"]) if axis == "x" else (pin["x"], pin["y"])
+        on_edge = abs(across - fixed) <= tolerance and start <= along <= end
+        check.expect(on_edge, f"pin {name} at ({pin['x']}, {pin['y']}) is not on the {edge} edge")
+        if name.startswith("ft_out"):
+            check.expect(pin["x"] <= width / 3, f"pin {name} is not at the west end of the south edge")
+        if name.startswith("cand_"):
+            check.expect(pin["x"] >= width / 2, f"pin {name} is not on the east half of the south edge")
+        if name == "clk":
+            check.expect(pin["y"] - start <= 5 * dbu, f"clk is {(pin['y'] - start) / dbu:.1f} um from the inner corner")
+        placed += 1
+    print(f"pins         {placed} signal pins on their edges")
+
+
+def check_chains(design, settings, check):
+    components = design["components"]
+    nets = design["nets"]
+    # Repair may resize a scan flop, so any drive of a twin's family counts.
+    families = {re.sub(r"x\d+$", "", pair.split(":")[1]) for pair in settings["SCAN_TWINS"].split()}
+    flops = {
+        name for name, component in components.items()
+        if re.sub(r"x\d+$", "", component["master"].split("_")[0]) in families
+    }
+    buffers = {name for name, component in components.items() if component["master"].startswith(("BUF", "INV"))}
+    loads = {}
+    drives = {}
+    net_of = {}
+    for net, terminals in nets.items():
+        for instance, pin in terminals:
+            net_of[(instance, pin)] = net
+            if instance != "PIN" and pin in ("QN", "Y"):
+                drives[net] = (instance, pin)
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+
+    def reached(net):
+        """Loads of a net, looking through the buffers and inverter pairs that placement repair put on it."""
+        found = []
+        pending = [net]
+        while pending:
+            for instance, pin in loads.get(pending.pop(), ()):
+                if instance in buffers and pin == "A":
+                    pending.append(net_of.get((instance, "Y")))
+                else:
+                    found.append((instance, pin))
+        return found
+
+    count = int(settings["SCAN_CHAINS"])
+    seen = set()
+    lengths = []
+    for chain in range(count):
+        ends = reached(net_of.get(("PIN", f"scan_in[{chain}]")))
+        length = 0
+        last = None
+        while True:
+            scan_inputs = [instance for instance, pin in ends if pin == "SI"]
+            if not scan_inputs:
+                break
+            if not check.expect(len(scan_inputs) == 1, f"chain {chain} forks after {last}"):
+                break
+            last = scan_inputs[0]
+            if not check.expect(last not in seen, f"chain {chain} meets {last} twice"):
+                break
+            seen.add(last)
+            length += 1
+            ends = reached(net_of.get((last, "QN")))
+        check.expect(("PIN", f"scan_out[{chain}]") in ends, f"chain {chain} does not reach scan_out[{chain}]")
+        check.expect(length > 0, f"chain {chain} holds no flop")
+        if last:
+            check.expect(
+                not fnmatch.fnmatchcase(last, settings["SCAN_SYNC_FIRST_PATTERN"]),
+                f"chain {chain} ends on the synchronizer stage {last}",
+            )
+        lengths.append(length)
+    check.expect(not flops - seen, f"{len(flops - seen)} scan flops are on no chain")
+    check.expect(not seen - flops, f"{len(seen - flops)} chain members are no scan flops")
+    if lengths and min(lengths) > 0:
+        check.expect(max(lengths) <= 1.1 * min(lengths) + 2, f"chain lengths {lengths} are uneven")
+
+    # Every scan enable reaches scan_en through buffers only.
+    detached = 0
+    for flop in flops:
+        net = net_of.get((flop, "SE"))
+        for _ in range(64):
+            if net is None or ("PIN", "scan_en") in loads.get(net, ()):
+                break
+            driver = drives.get(net)
+            net = net_of.get((driver[0], "A")) if driver and driver[0] in buffers else None
+        if net is None:
+            detached += 1
+    check.expect(detached == 0, f"{detached} scan enables do not reach scan_en")
+    print(f"scan chains  {len(lengths)} of {', '.join(str(length) for length in lengths)} flops")
+
+
+def check_layers(settings, check):
+    top = SIGNAL_LAYERS[-1]
+    for variable in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER"):
+        if variable in settings:
+            check.expect(settings[variable] in SIGNAL_LAYERS, f"{variable} is {settings[variable]}, above {top}")
+    check.expect("MAX_ROUTING_LAYER" in settings, "MAX_ROUTING_LAYER is not set")
+    print(f"layers       signals {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+
+    check = Check()
+    try:
+        settings = read_settings(args.settings)
+        sizes = read_lef_sizes(args.lef)
+        design = read_def(args.def_file)
+        edges = check_outline(design, settings, sizes, check)
+        if edges:
+            check_macros(design, settings, sizes, edges, check)
+            check_pins(design, edges, check)
+        check_chains(design, settings, check)
+        check_layers(settings, check)
+    except (OSError, KeyError, ValueError, AttributeError) as error:
+        check.failures.append(f"could not check: {error!r}")
+
+    for failure in check.failures:
+        print(f"FAIL: {failure}")
+    print("floorplan check " + ("failed" if check.failures else "passed"))
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
