@@ -622,11 +622,15 @@ module bolster_pfl_tb;
       for (int offset = -6; offset <= 14; offset++) begin
         logic [31:0] written = 32'h20000 + 32'(offset + 32 * kind);
         fork
-          if (kind == 0)
-            hub_access(1'b0, 16'h0003, 32'h0, shadow[3], 32'h2, HUB_SETUP);
-          else
-            hub_access(1'b1, 16'h0001, written, 32'h0, 32'h0, HUB_SETUP);
-          reset_around_request(offset);
+          begin
+            if (kind == 0)
+              hub_access(1'b0, 16'h0003, 32'h0, shadow[3], 32'h2, HUB_SETUP);
+            else
+              hub_access(1'b1, 16'h0001, written, 32'h0, 32'h0, HUB_SETUP);
+          end
+          begin
+            reset_around_request(offset);
+          end
         join
         if (trial_request_edge < 0)
           trial_request_edge = reset_low - offset;
@@ -716,14 +720,17 @@ module bolster_pfl_tb;
     load_cases();
     watchdog_edge = end_edge + (test_name == "control" ? HUB_EDGES : 200);
     running = 1'b1;
-    fork
-      forever #(period_ns / 2.0) clk = ~clk;
-      if (test_name == "control") begin
-        wait (file_done);
-        hub_phase();
-        finish_run();
-      end
-    join
+    if (test_name == "control") begin
+      wait (file_done);
+      hub_phase();
+      finish_run();
+    end
+  end
+
+  // CLOCK
+  initial begin
+    wait (running);
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
 endmodule
