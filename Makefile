@@ -45,4 +45,33 @@ ci-flow:
 clean:
 	rm -rf $(CLEAN_DIRS)
 
-.PHONY: synth early ci-flow clean
+# MODEL AND CASES
+# The committed cases must be exactly what the generator writes.
+model-check:
+	python3 model/test_pfl_model.py
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# SIGN-OFF OF THE SOURCES
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+
+source-signoff:
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/source
+
+# OWN CHECKS ON BAD INPUTS
+# Each own check must reject its known bad case.
+own-checks-fail:
+	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > /dev/null
+	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings tests/cases/flow_signals_to_m9.mk \
+	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) > /dev/null
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) model-check
+	$(MAKE) source-signoff
+	$(MAKE) reset-x
+	$(MAKE) ci-flow
+	$(MAKE) own-checks-fail
+	@echo "ci: 5 passed, 0 failed"
+
+.PHONY: synth early ci-flow clean model-check source-signoff own-checks-fail ci
