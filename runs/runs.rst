@@ -1,0 +1,31 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is setup at the slow corner (SS,
+0.63 V, 100 C) in mode ``func`` unless noted. Placement figures are from the
+placer's own timer with ideal clocks and estimated wires, before any clock
+tree. Every figure rests on the typical-only SRAM views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - 3413a7b
+     - global placement
+     - +30.4
+     - 0
+     - not timed
+     - 0.0986
+     - not run
+     - 6,396 placed, 20,324 core
+     - ``r01_trial_placement.rst``
