@@ -58,7 +58,8 @@
       "+test=arith",
       "+test=feedthrough",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=boundary"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -465,6 +466,16 @@ def control():
                 case.access(start + d - 2, 0, m.ADDR_STATUS, mode=m.MODE_PROBE, aux=d)
                 n += 5
     case.access(case.slot(n) + 70, 0, m.ADDR_ALIGN_ERRORS)
+
+    # every address bit above the map set on top of each register, once the counters and status are not zero,
+    # so that a decode that ignores a bit aliases to a value that shows
+    edge = case.slot(n) + 90
+    for bit in range(3, 16):
+        for addr in range(6):
+            next_access(0, addr | (1 << bit))
+        for addr in (m.ADDR_RADIUS2, m.ADDR_RESOLUTION, m.ADDR_STATUS):
+            next_access(1, addr | (1 << bit), rng.getrandbits(32))
+            next_access(0, addr)
     return case
 
 
@@ -701,6 +712,87 @@ def mixed(seed):
     return case
 
 
+# every pair exactly at the radius, all linked at RADIUS2 = R and none at R - 1
+BOUNDARY_RADII = [1105, 1048645, 32045, 262145, 1185665, 237133, 262144]
+BOUNDARY_GAP = 2              # empty slots around each RADIUS2 write
+PHI_POSITIONS = [0, 1023, 1, 1022, 511, 512, 3, 1020]
+
+
+def radius_offsets(radius2):
+    """Every (|deta|, |dphi|) on the circle that the ports can carry, padded to a divisor of 16."""
+    found = []
+    for phi_size in range(513):
+        rest = radius2 - phi_size * phi_size
+        if rest < 0:
+            break
+        eta_size = math.isqrt(rest)
+        if eta_size * eta_size == rest and eta_size <= 1023:
+            found.append((eta_size, phi_size))
+    size = 1
+    while size < len(found):
+        size *= 2
+    assert size <= 16, f"{radius2} has {len(found)} offsets"
+    return found + found[:size - len(found)]
+
+
+def boundary_region(rng, offsets, rotation, below, count):
+    """All tracks on one point, cluster j at offset (j + rotation) of the list."""
+    lean = 1 - 2 * ((rotation + below) % 2)
+    sizes = [offsets[(j + rotation) % len(offsets)] for j in range(16)]
+    deta = [lean * eta_size for eta_size, _ in sizes]
+    dphi = []
+    for j, (eta_size, phi_size) in enumerate(sizes):
+        phi_sign = 1 - 2 * ((j >> 1 ^ j >> 3 ^ rotation ^ below) & 1)
+        dphi.append(phi_sign * phi_size)
+
+        # the other eta sign where the region's eta span still fits in 10 bits
+        trial = deta[:j] + [-deta[j]] + deta[j + 1:]
+        if (j ^ j >> 2 ^ below) & 1 and max(trial) - min(trial) <= 1023:
+            deta = trial
+
+    low, high = max(max(deta) - 512, -512), min(min(deta) + 511, 511)
+    eta = (low, high, (low + high) // 2)[count % 3]
+    phi = PHI_POSITIONS[count % len(PHI_POSITIONS)]
+    tracks = [Track(1, 1 << (i + count) % 16, eta, phi, rng.getrandbits(10), rng.getrandbits(17))
+              for i in range(16)]
+    clusters = [Cluster(1, 65535, eta - deta[j], wrap_phi(phi - dphi[j]), rng.getrandbits(9)) for j in range(16)]
+    return tracks, clusters
+
+
+def boundary():
+    case = Case("boundary", 20, phase=8)
+
+    # a full cluster energy with no resolution margin makes any lost or extra link give a neutral candidate
+    case.access(case.control_free, 1, m.ADDR_RESOLUTION, 0)
+    case.access(case.control_free, 1, m.ADDR_RADIUS2, BOUNDARY_RADII[0])
+    intended = {}
+    n = 0
+    count = 0
+    groups = [(radius2, below) for k, radius2 in enumerate(BOUNDARY_RADII) for below in ((0, 1), (1, 0))[k % 2]]
+    for g, (radius2, below) in enumerate(groups):
+        offsets = radius_offsets(radius2)
+        if g:
+            # RADIUS2 changes mid-way between the last region of one group and the first of the next
+            written = case.slot(n - 1) + m.RADIUS2_EDGE + 4 * (BOUNDARY_GAP + 1)
+            n += BOUNDARY_GAP
+            case.access(written - m.ACCESS_DELAY, 1, m.ADDR_RADIUS2, radius2 - below)
+        for rotation in range(len(offsets)):
+            tracks, clusters = boundary_region(case.rng, offsets, rotation, below, count)
+            intended[case.region(n, tracks, clusters)] = (radius2 - below, 1 - below)
+            n += 1
+            count += 1
+    case.access(case.slot(n) + 70, 0, m.ADDR_REGIONS)
+
+    # every region must see its own radius, with all pairs linked or none
+    result = case.finish()
+    assert [start for start, *_ in result.regions] == sorted(intended)
+    for start, _, radius2, _, region in result.regions:
+        assert radius2 == intended[start][0], f"region at {start} uses RADIUS2 {radius2}"
+        links = {link for row in region.links for link in row}
+        assert links == {intended[start][1]}, f"region at {start} is not at its radius"
+    return case
+
+
 RUNS = {
     "workload": workload,
     "empty_slots": empty_slots,
@@ -713,6 +805,7 @@ RUNS = {
     "feedthrough": feedthrough,
     "mixed_1": lambda: mixed(1),
     "mixed_2": lambda: mixed(2),
+    "boundary": boundary,
 }
 
 

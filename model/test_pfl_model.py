@@ -29,6 +29,26 @@ def test_link_at_radius():
     assert link_region(tracks, clusters, 48, 16).links[0][0] == 0
 
 
+def test_link_exactly_at_radius():
+    # 992^2 + 449^2 = 961^2 + 512^2 = 1185665, the first with dphi wrapping from -575 to 449
+    tracks, clusters = padded([Track(1, 4, 500, 3)], [Cluster(1, 65535, -492, 578), Cluster(1, 65535, -461, 515)])
+    assert distance2(tracks[0], clusters[0]) == 1185665
+    assert distance2(tracks[0], clusters[1]) == 1185665
+
+    result = link_region(tracks, clusters, 1185665, 16)
+    assert result.links[0][:2] == [1, 1]
+    assert result.sums[:2] == [4, 4] and result.shares[:2] == [65535, 65535]
+    assert result.calo[0] == 2047
+    neutral = result.beats[0][1] >> 128 & (1 << 48) - 1
+    assert neutral >> 32 == 65531 and neutral & 7 == 1
+
+    result = link_region(tracks, clusters, 1185664, 16)
+    assert result.links[0][:2] == [0, 0]
+    assert result.sums[:2] == [0, 0] and result.calo[0] == 0
+    neutral = result.beats[0][1] >> 128 & (1 << 48) - 1
+    assert neutral >> 32 == 65535 and neutral & 7 == 0
+
+
 def test_simple_share():
     tracks, clusters = padded([Track(1, 100, 0, 0, 7)], [Cluster(1, 300, 3, 4, 5)])
     result = link_region(tracks, clusters, 0x400, 16)
