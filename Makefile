@@ -53,7 +53,7 @@ model-check:
 	git diff --exit-code --stat -- tests/cases
 
 # SIGN-OFF OF THE SOURCES
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
 
 source-signoff:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/source
@@ -71,7 +71,8 @@ ci:
 	$(MAKE) source-signoff
 	$(MAKE) reset-x
 	$(MAKE) ci-flow
+	$(MAKE) scan-flush
 	$(MAKE) own-checks-fail
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 .PHONY: synth early ci-flow clean model-check source-signoff own-checks-fail ci
