@@ -1,0 +1,123 @@
+Verification
+============
+
+The block is verified at its ports against a Python reference model, by a
+self-checking testbench that was written from the interface note alone. The
+model computes every output bit of every edge for a given stimulus: links,
+sums, shares, energies, candidates, the slot grid and framing rules, the
+register map and the port timing. The bench checks all of ``cand_*`` and
+``ft_out`` at every edge once reset has acted, and the control handshake
+against a hub model that runs on its own 2.7 ns clock.
+
+The cases are written by ``model/make_cases.py`` into ``tests/cases/`` and
+committed with it. CI runs the generator again and fails when a committed
+case differs from what it writes. ``model/test_pfl_model.py`` holds
+hand-computed values for the model itself (a wrapped dphi at 0 and 1023, a
+saturated share, a column with no link, a pair exactly on the radius).
+
+Bench runs
+----------
+
+The sign-off command builds the bench in Verilator and runs it once for each
+entry below, at a 1 ns clock. All twelve runs take under half a second of
+simulation together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 10
+
+   * - run
+     - what it covers
+     - edges
+   * - ``workload``
+     - full rate, 360 regions with all or 95% of objects valid and energies
+       that differ between regions, feedthrough traffic; prints the
+       figures for interval, link columns, latency and feedthrough (DR-2)
+     - 2,981
+   * - ``empty_slots``
+     - the 8, 8, 9 pattern of three regions a crossing as slot usage, and
+       random gaps of 1 to 5 slots (DR-1, DR-2)
+     - 2,654
+   * - ``neighbours``
+     - neighbouring regions of pT 5 and E 200 against pT 50 and E 20 with the
+       largest radius, so every track links every cluster (DR-3)
+     - 1,367
+   * - ``config_race``
+     - RADIUS2 and RESOLUTION written at every offset from 0 to 40 around a
+       region, with distances and E - sum between the old and new values in
+       the first and last clusters (DR-4)
+     - 1,959
+   * - ``align``
+     - 18 kinds of alignment error between full-rate neighbours, recovery
+       with any tag, the error counter after each (DR-1, DR-5, DR-12, DR-13)
+     - 1,698
+   * - ``control``
+     - every register, reset values, writes of patterns, unmapped addresses
+       and every address bit above the map, counters read at their counting
+       edge, W1C against the hardware set, and ``rst_n`` asserted at every
+       core cycle from before a request to after its acknowledge falls, for a
+       read and a write (DR-6)
+     - 5,356
+   * - ``reset``
+     - resets in mid-output, mid-frame and at all 8 slot phases, a frame pair
+       and a request sampled at the first edge after release, neighbours
+       restarting at a new phase (DR-7, DR-11)
+     - 1,935
+   * - ``arith``
+     - dphi wrap, a column with no link, a track linked to all 16 clusters,
+       share and calo energy saturation, sparse regions whose eighth beat has
+       no valid lane, tag wrap, RESOLUTION at its edges (DR-14)
+     - 2,167
+   * - ``feedthrough``
+     - bursts and gaps, the 3-cycle delay, data held while invalid, resets
+     - 1,400
+   * - ``mixed`` (seeds 1 and 2)
+     - random mix of regions, gaps, errors, writes, reads and resets
+     - 2,304 and 2,305
+   * - ``boundary``
+     - every pair exactly on the radius, with RADIUS2 equal to the squared
+       distance and one less in turn, over 67 offsets that set every bit of
+       both magnitudes and all sign combinations
+     - 1,405
+
+Coverage and mutants
+--------------------
+
+The sign-off command's coverage check gave 100% of lines and of branches on
+the first eleven runs, against a bar of 90%. Its mutant check passed in the default draw with 28
+of 30 caught (one further mutant proved equivalent, two set aside as changes
+of a RAM's idle pins) and 20 of 20 in control logic, and in the draw with
+seed 7 with 29 of 30 and 19 of 20. The survivors are:
+
+* ``ctl_rdata[29]`` stuck at 0. No register returns bit 29 set before the
+  REGIONS counter passes 2^29 regions, so no run of bounded length reaches it.
+* Bit 6 of a track link macro's address stuck at 1. The link copy is read in
+  the slot after it is written, so the upper address bits of that copy only
+  spread the writes, and a stuck bit changes no output.
+* An enable of one pair unit's clock gate stuck at 1 (seed 7). It only clocks
+  registers in cycles whose values nothing uses. The mutant check could not
+  prove that within its time limit.
+
+Other checks
+------------
+
+* The four-state reset run starts every register and memory unknown, holds
+  ``rst_n`` low without traffic, and fails if ``ctl_ack``, ``ctl_rdata``,
+  ``cand_*`` or ``ft_out[136]`` is unknown once reset has acted. A control
+  port whose acknowledge ignores the reset, and feedthrough valid bits behind
+  a gate that reset does not open, each made it fail.
+* The scan flush shifts a pattern and a walking one through all 8 chains of
+  the placed netlist at 100 MHz. A cut chain and a chain that skips two flops
+  each made it fail.
+* Equivalence of the placed netlist with the RTL is proved with scan held off.
+
+Known weaknesses
+----------------
+
+* The SRAM wrappers' assertion that a macro never sees a read and a write in
+  one cycle fires in RTL runs that start from random register values, during
+  the three edges before the reset reaches the memory enables. Runs from
+  zero and the four-state run are not affected.
+* ``ALIGN_ERRORS`` saturation and the wrap of ``REGIONS`` are too long to
+  reach in a bench run and are not tested.
+* Scan capture is not simulated, only shift.
