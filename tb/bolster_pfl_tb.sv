@@ -243,12 +243,12 @@ module bolster_pfl_tb;
   function automatic bit in_reset(int n);
     if (n < CHECK_FROM || n < previous_exit)
       return 1;
-    return reset_low > 0 && n >= reset_low + 4 && (reset_high < 0 || n < reset_high + 4);
+    return reset_low >= 0 && n >= reset_low + 4 && (reset_high < 0 || n < reset_high + 4);
   endfunction
 
   function automatic void track_reset(int n);
     if (!rst_sampled && rst_last) begin
-      previous_exit = reset_low > 0 && reset_high >= 0 ? reset_high + 4 : previous_exit;
+      previous_exit = reset_low >= 0 && reset_high >= 0 ? reset_high + 4 : previous_exit;
       reset_low = n;
       reset_high = -1;
     end else if (rst_sampled && !rst_last) begin
@@ -720,6 +720,7 @@ module bolster_pfl_tb;
     load_cases();
     watchdog_edge = end_edge + (test_name == "control" ? HUB_EDGES : 200);
     running = 1'b1;
+    -> start_clock;
     if (test_name == "control") begin
       wait (file_done);
       hub_phase();
@@ -728,8 +729,11 @@ module bolster_pfl_tb;
   end
 
   // CLOCK
+  // An event starts the clock, because a variable could hold any value at time 0 in a run from a random start.
+  event start_clock;
+
   initial begin
-    wait (running);
+    wait (start_clock.triggered);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
