@@ -64,12 +64,12 @@ module share_divider
   // STAGES
   // The dividend is energy * 256. A quotient above 16 bits shows as a first
   // remainder that is not below the divisor, and the share then saturates.
-  logic [19:0] remainder [0:DIVIDER_STAGES];
-  logic [19:0] divisor [0:DIVIDER_STAGES];
-  logic [15:0] dividend [0:DIVIDER_STAGES];
-  logic [15:0] quotient [0:DIVIDER_STAGES];
-  logic        zero [0:DIVIDER_STAGES];
-  logic        saturate [0:DIVIDER_STAGES];
+  logic [DIVIDER_STAGES:0][19:0] remainder;
+  logic [DIVIDER_STAGES:0][19:0] divisor;
+  logic [DIVIDER_STAGES:0][15:0] dividend;
+  logic [DIVIDER_STAGES:0][15:0] quotient;
+  logic [DIVIDER_STAGES:0]       zero;
+  logic [DIVIDER_STAGES:0]       saturate;
 
   assign remainder[0] = 20'(energy[15:8]);
   assign divisor[0] = sum;
