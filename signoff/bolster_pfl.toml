@@ -50,3 +50,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_wdata[21]", "ctl_wdata[22]", "ctl_wdata[23]", "ctl_wdata[24]", "ctl_wdata[25]", "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]"]
+reason = "the widest register (RADIUS2) has 21 bits, and the register map ignores write data above them"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the chip's test controller drives test_mode to every slice; scan shift here needs only scan_en, so no logic of this slice reads it"
