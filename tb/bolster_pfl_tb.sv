@@ -720,7 +720,11 @@ module bolster_pfl_tb;
     load_cases();
     watchdog_edge = end_edge + (test_name == "control" ? HUB_EDGES : 200);
     running = 1'b1;
-    -> start_clock;
+
+    // The clock starts only once every variable is set, because a run from a random start begins with any value.
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
     if (test_name == "control") begin
       wait (file_done);
       hub_phase();
@@ -728,13 +732,5 @@ module bolster_pfl_tb;
     end
   end
 
-  // CLOCK
-  // An event starts the clock, because a variable could hold any value at time 0 in a run from a random start.
-  event start_clock;
-
-  initial begin
-    wait (start_clock.triggered);
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
 
 endmodule
