@@ -1,0 +1,119 @@
+# FAST CORNER LIBRARIES
+# The same groups and order as the slow list. The macros have only their typical view, read at both corners.
+FAST_LIBS := $(foreach vt,RVT LVT SLVT,\
+    $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz)))) \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+    $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+export SLOW_LIB_FILES := $(SLOW_LIBS)
+export FAST_LIB_FILES := $(FAST_LIBS)
+export BACKEND_THREADS ?= 8
+
+# CLOCK TREE
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_WIRE_LAYER := M5
+export MIN_CLOCK_ROUTING_LAYER := M4
+export MEMORY_CLOCK_LEAD := 60  # ps ahead of the registers that feed each macro
+export MEMORY_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+export MEMORY_CLOCK_SIZES := $(foreach size,2 3 4 5 6f 8,BUFx$(size)_ASAP7_75t_R BUFx$(size)_ASAP7_75t_L)
+export MEMORY_CLOCK_REACH := 60  # um from the clock pin to the tree net's driver
+# Port registers beyond the window from the mean clock arrival are listed, and beyond the limit (the
+# clock check's 5% of the period) they stop the stage.
+export PORT_REGISTER_WINDOW := 30  # ps
+export PORT_REGISTER_LIMIT := 50  # ps
+
+# TIMING REPAIR
+export SETUP_MARGIN := 10  # ps
+export HOLD_MARGIN := 12  # ps
+export PORT_BUFFER := BUFx2_ASAP7_75t_R
+
+# SCAN SHIFT
+export SHIFT_SDC := constraints/shift.sdc
+export SCAN_IN_PORTS := scan_in[*]
+export SCAN_IN_HOLD_MARGIN := 35  # ps
+export SCAN_IN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+
+# ENGINEERING CHANGES
+# Ends below these targets are repaired (ps), on the parasitics of ECO_SPEF_DIR where it is given. Hold
+# on paths from the ports reads a few ps worse at sign-off than on the flow's extraction.
+export ECO_SETUP_TARGET ?= 0
+export ECO_HOLD_TARGET ?= 8
+export ECO_SPEF_DIR ?=
+
+# ROUTING
+export ROUTING_ADJUSTMENT := 0.25
+export ROUTE_SEED := 7
+
+# FILL AND STREAM
+export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY := fakeram.*
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# STAGES
+CTS_DIR := build/cts
+ROUTE_DIR := build/route
+ECO_DIR := build/eco
+FINAL_DIR := build/final
+CTS_FUNC_ODB := $(CTS_DIR)/$(DESIGN)_func.odb
+CTS_ODB := $(CTS_DIR)/$(DESIGN).odb
+ROUTE_ODB := $(ROUTE_DIR)/$(DESIGN).odb
+ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
+FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+export CTS_FUNC_ODB CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB FINAL_DEF FINAL_GDS
+BACKEND_COMMON := flow/corners.tcl flow/backend.mk $(CONSTRAINTS)
+CLEAN_DIRS += $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)
+
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(PLACE_ODB) flow/cts.tcl flow/scan_hold.tcl $(BACKEND_COMMON)
+	rm -rf $(CTS_DIR)
+	mkdir -p $(CTS_DIR)
+	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
+	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/scan_hold.tcl 2>&1 | tee $(CTS_DIR)/scan_hold.log
+
+route: $(ROUTE_ODB)
+
+$(ROUTE_ODB): $(CTS_ODB) flow/route.tcl $(BACKEND_COMMON)
+	rm -rf $(ROUTE_DIR)
+	mkdir -p $(ROUTE_DIR)
+	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+
+eco: $(ECO_ODB)
+
+$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl $(BACKEND_COMMON)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+
+final: $(FINAL_GDS)
+
+$(FINAL_ODB): $(ECO_ODB) flow/finish.tcl $(BACKEND_COMMON)
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log
+
+$(FINAL_GDS): $(FINAL_ODB) flow/gds_merge.py flow/image.tcl
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DEF) --tech $(KLAYOUT_TECH) \
+	    $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) $(addprefix --gds ,$(GDS_FILES)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(FINAL_GDS) 2>&1 | tee $(FINAL_DIR)/gds_merge.log
+	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FINAL_DIR)/$(DESIGN).png \
+	    openroad -exit -no_splash flow/image.tcl > $(FINAL_DIR)/image.log 2>&1
+
+# SIGN-OFF OF THE LAYOUT
+backend-signoff-timing: $(FINAL_GDS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml \
+	    --only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics --out build/signoff/backend_timing
+
+backend-signoff-layout: $(FINAL_GDS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml \
+	    --only placement,macros,grid,routing,antenna --out build/signoff/backend_layout
+
+backend-signoff: $(FINAL_GDS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml --out build/signoff/backend_full
+
+.PHONY: cts route eco final backend-signoff-timing backend-signoff-layout backend-signoff
