@@ -1,0 +1,75 @@
+# HAND-OFF VIEWS
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_SDC_DIR := $(HANDOFF_WORK)/sdc
+HANDOFF_THREADS ?= 4
+HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/bad
+export HANDOFF_DIR
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc \
+    _pins.rst _pins.csv)
+CLEAN_DIRS += $(HANDOFF_DIR)
+
+# The views are taken from the final layout as it stands, so this target never starts the back end.
+handoff:
+	test -s $(FINAL_ODB)
+	test -s $(FINAL_DEF)
+	test -s $(FINAL_GDS)
+	test -s $(FINAL_DIR)/$(DESIGN).v
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_SDC_DIR) $(HANDOFF_DIR)/logs
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_DIR)/
+
+# write_timing_model counts the driving cell of the clock port into every arc, so the views are written
+# from a run-time copy of the constraints without set_driving_cell.
+	for sdc in $(CONSTRAINTS); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(HANDOFF_SDC_DIR)/$$(basename $$sdc); done
+	! grep -n set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc
+
+	HANDOFF_CORNER=ss HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_SDC=$(HANDOFF_SDC_DIR)/func.sdc \
+	    /usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/handoff_view.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/view_ss.log
+	HANDOFF_CORNER=ff HANDOFF_LIBS="$(FAST_LIBS)" HANDOFF_SDC=$(HANDOFF_SDC_DIR)/func.sdc \
+	    /usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/handoff_view.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/view_ff.log
+	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/abstract.log
+	for mode in func shift; do \
+	    HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/$$mode.sdc \
+	    $(PNR) flow/handoff_mode.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/mode_$$mode.log; \
+	done
+
+	python3 scripts/pin_order.py --def $(FINAL_DEF) --netlist $(HANDOFF_DIR)/$(DESIGN).v --interface doc/interface.rst \
+	    --rst $(HANDOFF_DIR)/$(DESIGN)_pins.rst --csv $(HANDOFF_DIR)/$(DESIGN)_pins.csv | tee $(HANDOFF_DIR)/logs/pin_order.log
+
+# VIEWS READ BACK
+	HANDOFF_CORNER=ss HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) \
+	    openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check_ss.log
+	HANDOFF_CORNER=ff HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) HANDOFF_SLOW_RESULTS=$(HANDOFF_DIR)/logs/check_ss.txt \
+	    openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check_ff.log
+	for file in $(HANDOFF_FILES); do test -s $$file; done
+	ls -l $(HANDOFF_FILES)
+
+# BAD INPUTS
+# A pin moved off its edge and a pin taken out of a copy of the DEF, a pin direction flipped in a copy of the
+# LEF, and the slow view compared with itself. Each must be rejected with its own finding.
+handoff-checks-fail:
+	for file in $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_ss.lib \
+	    $(HANDOFF_DIR)/logs/check_ss.txt; do test -s $$file; done
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)/logs $(HANDOFF_CHECK_DIR)/work
+	sed -n '1,/^END PINS/p' $(FINAL_DEF) \
+	    | awk '/^    - trk_valid /{moved = 1} moved && /FIXED/{sub(/\( [0-9]+ [0-9]+ \)/, "( 150030 100 )"); moved = 0} \
+	           /^    - clu_first /{dropped = 1} !dropped{print} dropped && /;$$/{dropped = 0}' \
+	    > $(HANDOFF_CHECK_DIR)/$(DESIGN).def
+	! python3 scripts/pin_order.py --def $(HANDOFF_CHECK_DIR)/$(DESIGN).def --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+	    --interface doc/interface.rst --rst $(HANDOFF_CHECK_DIR)/pins.rst --csv $(HANDOFF_CHECK_DIR)/pins.csv \
+	    > $(HANDOFF_CHECK_DIR)/pin_order.txt
+	grep -q '^FAIL: pin trk_valid lies on the south edge, east half, the interface note gives notch floor' \
+	    $(HANDOFF_CHECK_DIR)/pin_order.txt
+	grep -q '^FAIL: port clu_first has no pin' $(HANDOFF_CHECK_DIR)/pin_order.txt
+	awk '/^  PIN cand_last$$/{flip = 1} flip && /DIRECTION/{sub(/OUTPUT/, "INPUT"); flip = 0} {print}' \
+	    $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_CHECK_DIR)/$(DESIGN).lef
+	ln -sf $(abspath $(HANDOFF_DIR))/$(DESIGN).v $(abspath $(HANDOFF_DIR))/$(DESIGN)_ss.lib $(HANDOFF_CHECK_DIR)/
+	! HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CORNER=ss HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) \
+	    HANDOFF_SLOW_RESULTS=$(HANDOFF_DIR)/logs/check_ss.txt \
+	    openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl > $(HANDOFF_CHECK_DIR)/check.txt 2>&1
+	grep -q '^FAIL: LEF pin cand_last is input, the netlist says output' $(HANDOFF_CHECK_DIR)/check.txt
+	grep -q '^FAIL: clk_to_cand_valid0 max arrives at .* in the fast view, not before' $(HANDOFF_CHECK_DIR)/check.txt
+
+.PHONY: handoff handoff-checks-fail
