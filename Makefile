@@ -22,7 +22,10 @@ CLEAN_DIRS := build/signoff
 SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
--include flow/flow.mk
+include flow/flow.mk
+include flow/backend.mk
+include flow/handoff.mk
+include scripts/own_checks.mk
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -64,6 +67,32 @@ own-checks-fail:
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > /dev/null
 	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings tests/cases/flow_signals_to_m9.mk \
 	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) > /dev/null
+	$(MAKE) backend-checks-fail
+
+# WHOLE SIGN-OFF
+# Rebuilds every stage to GDS and the hand-off views, then runs the sign-off command and the project's own
+# checks on the final layout. Each step runs even when an earlier one failed, and the target fails at the end.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_STEPS := whole-signoff reset-x scan-flush-final clock-tree bus-plan vt-mix-final floorplan-check \
+    handoff-checks-fail
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) final
+	$(MAKE) handoff
+	failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	    if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all steps passed"
+
+SIGNOFF_FLAGS ?=
+
+whole-signoff:
+	signoff run -j 8 signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+scan-flush-final:
+	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_FLUSH_DIR=build/scan_flush_final
+
+vt-mix-final:
+	python3 scripts/vt_mix.py $(FINAL_DIR)/$(DESIGN).v
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -75,4 +104,5 @@ ci:
 	$(MAKE) own-checks-fail
 	@echo "ci: 6 passed, 0 failed"
 
-.PHONY: synth early ci-flow clean model-check source-signoff own-checks-fail ci
+.PHONY: synth early ci-flow clean model-check source-signoff own-checks-fail ci signoff whole-signoff \
+    scan-flush-final vt-mix-final
