@@ -29,3 +29,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - not run
      - 6,396 placed, 20,324 core
      - ``r01_trial_placement.rst``
+   * - r02
+     - d6bb849, 278a68c
+     - GDS, whole sign-off
+     - +40.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 6,884 placed, 26,532 die
+     - ``r02_first_routed_signoff.rst``
