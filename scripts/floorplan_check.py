@@ -302,7 +302,7 @@ def check_chains(design, settings, check):
         name for name, component in components.items()
         if re.sub(r"x\d+$", "", component["master"].split("_")[0]) in families
     }
-    buffers = {name for name, component in components.items() if component["master"].startswith(("BUF", "INV"))}
+    buffers = {name for name, component in components.items() if component["master"].startswith(("BUF", "INV", "CKINV"))}
     loads = {}
     drives = {}
     net_of = {}
