@@ -56,7 +56,7 @@ model-check:
 	git diff --exit-code --stat -- tests/cases
 
 # SIGN-OFF OF THE SOURCES
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 source-signoff:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/source
