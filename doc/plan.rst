@@ -63,10 +63,49 @@ Pipeline
 --------
 
 The timeline below is for one region at full rate with ``LINK_COLUMNS`` = 2.
-Cycle 0 is the cycle in which the first beat is at the ports, so that beat is
-sampled at the first edge of cycle 1 (edge ``F`` of the interface note).
 
-.. TIMELINE
+Edges count from ``F``, the edge that samples the region's first beat. ``b``
+is the input or output beat (0 to 7), ``k`` the link read beat and ``g`` the
+column group (0 to 7, two clusters each).
+
+===============================================  ==========================
+station                                          edge
+===============================================  ==========================
+input registers                                  ``F + b``
+frame checks into the write station              ``F + 1 + b``
+link copy written                                ``F + 2 + b``
+second station, assembly copy written            ``F + 3 + b``
+slot verdict (accepted or alignment error)       ``F + 8``
+link copy read                                   ``F + 10 + k``
+track return station, cluster staging entry      ``F + 11 + k``
+tile back registers (tiles 0 to 13)              ``F + 12 + k``
+front registers, first cluster broadcast         ``F + 19``
+cluster broadcast of group ``g``                 ``F + 19 + g``
+radius copy, radius broadcast register           ``F + 20``, ``F + 21``
+pair unit: deltas, squares, link bit             ``F + 20 + g`` to ``F + 22 + g``
+pT copy                                          ``F + 22``
+column sum partials, sum and count               ``F + 23 + g``, ``F + 24 + g``
+E - sum and first divider stage                  ``F + 25 + g``
+resolution copy                                  ``F + 26``
+neutral test                                     ``F + 27 + g``
+divider stages 2 to 8                            ``F + 26 + g`` to ``F + 32 + g``
+share fan-back                                   ``F + 33 + g``
+link bits delayed to meet their shares           ``F + 23 + g`` to ``F + 33 + g``
+accumulate                                       ``F + 34 + g`` (last at ``F + 41``)
+result hold                                      ``F + 42``
+assembly copy read                               ``F + 43 + b``
+share-sum select, read-data register             ``F + 43 + b``, ``F + 44 + b``
+products, end of the neutral delay               ``F + 45 + b``
+output register                                  ``F + 46 + b``
+===============================================  ==========================
+
+The last candidate changes at ``F + 53`` and is sampled by the neighbour at
+``F + 54``, 47 cycles after the last input beat. The accumulation ends two
+cycles before the plan's first estimate, and the share sums wait one stage for
+the assembly reads, which the bank schedule fixes at ``F + 43`` to ``F + 50``.
+The neutral test stands one stage after E - sum, so that a RESOLUTION write at
+``F + 25`` is still used. With one link column the same chain takes 63
+cycles.
 
 Every value that belongs to a region travels with that region's columns,
 because the pipeline is deeper than a slot (design review DR-3). The pT used

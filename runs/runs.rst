@@ -39,3 +39,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,884 placed, 26,532 die
      - ``r02_first_routed_signoff.rst``
+   * - r03
+     - d6bb849, 278a68c
+     - GDS, whole sign-off PASS
+     - +43.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 6,874 placed, 26,532 die
+     - ``r03_signoff_pass.rst``

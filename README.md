@@ -9,29 +9,47 @@ candidates. It also carries the regionizer's 137-bit stream to the next slice
 in exactly 3 cycles. The block is built flat in ASAP7 at 1.0 GHz on an
 L-shaped outline with 16 SRAM macros.
 
-![placed layout](runs/r01_placed.png)
+![routed layout](runs/r03_final.png)
 
-The picture is the placed design of run r01 (cells grey, macros green, pins
-at the edges; the notch at the northeast holds the neighbouring regionizer).
+The picture is the routed layout of run r03 (the notch at the northeast holds
+the neighbouring regionizer; pins on the edges, the SRAMs labelled).
 
 ## Targets and results
 
-| target | required | measured | run, commit |
-|---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C), mode `func` | 1.0 ns | +30.4 ps worst slack at global placement, ideal clocks | r01, 3413a7b |
-| hold at the fast corner | no violation | not yet timed | none |
-| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | bench `workload`, 3413a7b |
-| region latency, last input beat to last candidate | 64 cycles at most | 47 | bench `workload`, 3413a7b |
-| feedthrough, port to port | exactly 3 cycles | 3 | bench `workload`, 3413a7b |
-| utilization over the L | 48% | 48.05% | r01, 3413a7b |
-| SLVT share of cells | 25% at most | 0% | r01, 3413a7b |
-| cells | about 52,000 | 37,917 after synthesis | r01, 3413a7b |
-| static IR drop per rail | 3% at most | not yet run | none |
-| macro power | 22.4 mW at least | not yet run | none |
+The design is signed off: the sign-off command gave SIGNOFF PASS on run r03,
+and the project's own checks pass on the same layout. Figures that rest on
+the SRAMs' typical-only timing views are estimates.
 
-The design is not signed off. The flow reaches global placement, and the
-clock tree, routing, GDS and the whole sign-off run are still open. Every
-timing figure rests on the SRAMs' typical-only views and is an estimate.
+| target | required | measured | run |
+|---|---|---|---|
+| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +43.4 ps worst slack | r03 |
+| hold at FF and SS, both modes | no violation | +6.4 ps worst (shift, FF), +13.7 ps in `func` at FF | r03 |
+| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r03, bench `workload` |
+| region latency, last input beat to last candidate | 64 cycles at most | 47 | r03, bench `workload` |
+| feedthrough, port to port | exactly 3 cycles | 3 | r03, bench `workload` |
+| static IR drop per rail | 3% at most | 2.66% VDD, 2.49% VSS | r03 |
+| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.6 mW in all | r03 |
+| utilization over the L at floorplan | 48% | 48.05% | r01, r03 |
+| SLVT share of cells | 25% at most | 0% | r03 (own check on the final netlist) |
+| die area (bounding box) at RTL freeze | goal 26,533 um2 at most | 26,532 um2, 206.01 x 128.79 um | r03 |
+| cells | about 52,000 | 37,917 synthesized, 44,103 placed | r03 |
+| coverage, lines and branches | 90% | 100%, 100% | r03 |
+| mutants caught | 85%, 70% in control | 93.3%, 100% | r03 |
+| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r03 |
+
+RTL freeze: the RTL is frozen at commit e70f353, the last change that a
+report asked for. At its measured cell area (5,579 um2 of cells, 654 um2
+added by scan, 99 um2 of taps and 3,434 um2 of macros), 48% utilization over
+the L gives a core of 20,324 um2 in a 206.01 x 128.79 um bounding box
+(26,532 um2), with the notch corner at (123.66, 70.74) um.
+
+Open items:
+
+- The abstract LEF is the bounding rectangle and obstructs the notch, so the
+  regionizer cannot be placed in it from the abstract alone (integration
+  notes, section Outline and pins).
+- `make signoff` has been run step by step on one build. Its run from a clean
+  checkout is recorded in the run records once it has finished.
 
 ## Layout of the repository
 
@@ -43,8 +61,8 @@ timing figure rests on the SRAMs' typical-only views and is an estimate.
 | `tb/` | the self-checking testbench, the hub model, the four-state reset bench and the macro models |
 | `tests/cases/` | generated bench cases and bad inputs for the project's own checks |
 | `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
-| `flow/` | floorplan, pins, power grid, scan and placement stages |
-| `scripts/` | the project's own checks (Vt mix, floorplan) |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off stages |
+| `scripts/` | the project's own checks (Vt mix, floorplan, clock tree, bus plan, pin order) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -52,10 +70,17 @@ timing figure rests on the SRAMs' typical-only views and is an estimate.
 ## Building and testing
 
 The test command is `make ci`. It checks the model and the committed cases,
-runs the sign-off command on the sources (lock, design, bench and mutants),
-the four-state reset run, and the flow through global placement with the
-equivalence proof, the early sign-off check and the floorplan check. It takes
-a few minutes.
+runs the sign-off command on the sources (lock, design, bench, coverage and
+mutants), the four-state reset run, the flow through global placement with
+the equivalence proof, the early sign-off check and the floorplan check, and
+the scan flush on the placed netlist. It takes about five minutes.
+
+`make signoff` rebuilds every stage from the RTL to the GDS and the hand-off
+views (`build/handoff/`), runs the whole sign-off command and then the
+project's own checks on the final layout: the four-state reset run, the scan
+flush, the clock tree, the bus plan, the Vt mix, the floorplan and the
+hand-off checks against their bad inputs. The flow takes about two minutes
+and the sign-off command about fifteen.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs the design off. The synthesis, layout, simulation and
