@@ -62,10 +62,14 @@ source-signoff:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/source
 
 # OWN CHECKS ON BAD INPUTS
-# Each own check must reject its known bad case.
+# Each own check must reject its known bad case. The floorplan check's case is the flow settings with the
+# signal layers raised to M9, made from the settings themselves so that it follows them.
 own-checks-fail:
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > /dev/null
-	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings tests/cases/flow_signals_to_m9.mk \
+	mkdir -p build/own_checks
+	sed 's/^export MAX_ROUTING_LAYER := M7$$/export MAX_ROUTING_LAYER := M9/' flow/flow.mk > build/own_checks/flow_signals_to_m9.mk
+	! cmp -s flow/flow.mk build/own_checks/flow_signals_to_m9.mk
+	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings build/own_checks/flow_signals_to_m9.mk \
 	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) > /dev/null
 	$(MAKE) backend-checks-fail
 
