@@ -43,11 +43,16 @@ the notch, and its track and feedthrough outputs meet the pins on the notch
 floor and the notch wall. The pin order along each edge is generated from the
 final DEF by ``scripts/pin_order.py``.
 
-The abstract LEF is a rectangle, since LEF describes a macro by its bounding
-box, and it obstructs the notch on every layer. Used as it is, it keeps the
-regionizer out of the notch. Until the abstract carries the notch, the chip
-must place the block from its DEF, or carve the notch out of the abstract's
-obstructions.
+The macro in the delivered LEF keeps the bounding box as its size, since LEF
+describes a macro by a rectangle, but its obstructions are clipped to the L
+and leave the notch free on every layer. The L itself is given as two
+rectangles on the layer ``OVERLAP``, so a chip placer that honours overlap
+obstructions can put the regionizer in the notch and route to the pins on the
+notch floor and wall. The chip's technology LEF must define a layer of type
+``OVERLAP`` for this. The ASAP7 technology LEF has none. OpenROAD then reads
+the macro with a warning about the undefined layer and drops the outline, and
+the placer sees only the rectangle, so the chip must add the layer to its
+technology LEF or place the block from its DEF.
 
 Clock and reset
 ---------------

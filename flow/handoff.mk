@@ -29,6 +29,8 @@ handoff:
 	HANDOFF_CORNER=ff HANDOFF_LIBS="$(FAST_LIBS)" HANDOFF_SDC=$(HANDOFF_SDC_DIR)/func.sdc \
 	    /usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/handoff_view.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/view_ff.log
 	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/abstract.log
+	python3 scripts/lef_notch.py --lef $(HANDOFF_WORK)/$(DESIGN)_abstract.lef --def $(FINAL_DEF) \
+	    --out $(HANDOFF_DIR)/$(DESIGN).lef | tee $(HANDOFF_DIR)/logs/lef_notch.log
 	for mode in func shift; do \
 	    HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/$$mode.sdc \
 	    $(PNR) flow/handoff_mode.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/mode_$$mode.log; \
@@ -38,18 +40,20 @@ handoff:
 	    --rst $(HANDOFF_DIR)/$(DESIGN)_pins.rst --csv $(HANDOFF_DIR)/$(DESIGN)_pins.csv | tee $(HANDOFF_DIR)/logs/pin_order.log
 
 # VIEWS READ BACK
-	HANDOFF_CORNER=ss HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) \
+	HANDOFF_CORNER=ss HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) HANDOFF_DEF=$(FINAL_DEF) \
 	    openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check_ss.log
-	HANDOFF_CORNER=ff HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) HANDOFF_SLOW_RESULTS=$(HANDOFF_DIR)/logs/check_ss.txt \
+	HANDOFF_CORNER=ff HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) HANDOFF_DEF=$(FINAL_DEF) \
+	    HANDOFF_SLOW_RESULTS=$(HANDOFF_DIR)/logs/check_ss.txt \
 	    openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check_ff.log
 	for file in $(HANDOFF_FILES); do test -s $$file; done
 	ls -l $(HANDOFF_FILES)
 
 # BAD INPUTS
-# A pin moved off its edge and a pin taken out of a copy of the DEF, a pin direction flipped in a copy of the
-# LEF, and the slow view compared with itself. Each must be rejected with its own finding.
+# A pin moved off its edge and a pin taken out of a copy of the DEF, a pin moved into the notch in a copy of the
+# abstract, a pin direction flipped in a copy of the unclipped abstract, and the slow view compared with itself.
+# Each must be rejected with its own finding.
 handoff-checks-fail:
-	for file in $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_ss.lib \
+	for file in $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_WORK)/$(DESIGN)_abstract.lef $(HANDOFF_DIR)/$(DESIGN)_ss.lib \
 	    $(HANDOFF_DIR)/logs/check_ss.txt; do test -s $$file; done
 	rm -rf $(HANDOFF_CHECK_DIR)
 	mkdir -p $(HANDOFF_CHECK_DIR)/logs $(HANDOFF_CHECK_DIR)/work
@@ -63,13 +67,20 @@ handoff-checks-fail:
 	grep -q '^FAIL: pin trk_valid lies on the south edge, east half, the interface note gives notch floor' \
 	    $(HANDOFF_CHECK_DIR)/pin_order.txt
 	grep -q '^FAIL: port clu_first has no pin' $(HANDOFF_CHECK_DIR)/pin_order.txt
+	awk '/^  PIN trk_valid$$/{moved = 1} moved && /RECT/{$$0 = "        RECT  126.096 100 126.12 100.2 ;"; moved = 0} {print}' \
+	    $(HANDOFF_WORK)/$(DESIGN)_abstract.lef > $(HANDOFF_CHECK_DIR)/notch_pin.lef
+	! python3 scripts/lef_notch.py --lef $(HANDOFF_CHECK_DIR)/notch_pin.lef --def $(FINAL_DEF) \
+	    --out $(HANDOFF_CHECK_DIR)/notch_pin_clipped.lef > $(HANDOFF_CHECK_DIR)/lef_notch.txt
+	grep -q '^FAIL: pin trk_valid has a shape at (126.096 100 126.12 100.2) inside the notch' \
+	    $(HANDOFF_CHECK_DIR)/lef_notch.txt
 	awk '/^  PIN cand_last$$/{flip = 1} flip && /DIRECTION/{sub(/OUTPUT/, "INPUT"); flip = 0} {print}' \
-	    $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_CHECK_DIR)/$(DESIGN).lef
+	    $(HANDOFF_WORK)/$(DESIGN)_abstract.lef > $(HANDOFF_CHECK_DIR)/$(DESIGN).lef
 	ln -sf $(abspath $(HANDOFF_DIR))/$(DESIGN).v $(abspath $(HANDOFF_DIR))/$(DESIGN)_ss.lib $(HANDOFF_CHECK_DIR)/
-	! HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CORNER=ss HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) \
+	! HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CORNER=ss HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) HANDOFF_DEF=$(FINAL_DEF) \
 	    HANDOFF_SLOW_RESULTS=$(HANDOFF_DIR)/logs/check_ss.txt \
 	    openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl > $(HANDOFF_CHECK_DIR)/check.txt 2>&1
 	grep -q '^FAIL: LEF pin cand_last is input, the netlist says output' $(HANDOFF_CHECK_DIR)/check.txt
+	grep -q '^FAIL: LEF obstruction on M1 at .* overlaps the notch' $(HANDOFF_CHECK_DIR)/check.txt
 	grep -q '^FAIL: clk_to_cand_valid0 max arrives at .* in the fast view, not before' $(HANDOFF_CHECK_DIR)/check.txt
 
 .PHONY: handoff handoff-checks-fail

@@ -105,11 +105,55 @@ if {$master eq "NULL"} {
     }
   }
 
+  # OBSTRUCTIONS CLEAR OF THE NOTCH
+  # The notch runs from the L's inner corner to the northeast corner of the bounding box.
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set def_units 0
+  set vertices {}
+  set def [open $::env(HANDOFF_DEF)]
+  while {[gets $def line] >= 0} {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+    if {[regexp {^DIEAREA} $line]} {
+      set vertices [regexp -all -inline {\(\s*-?\d+\s+-?\d+\s*\)} $line]
+      break
+    }
+  }
+  close $def
+  set notch {}
+  if {[llength $vertices] == 6 && $def_units} {
+    set points [lmap vertex $vertices {lmap value [string trim $vertex "() "] {expr {$value * $dbu / $def_units}}}]
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set east [lindex $xs end]
+    set north [lindex $ys end]
+    foreach point $points {
+      lassign $point x y
+      if {$x > [lindex $xs 0] && $x < $east && $y > [lindex $ys 0] && $y < $north} {
+        set notch [list $x $y $east $north]
+      }
+    }
+    if {[list $east $north] in $points} { set notch {} }
+  }
+  if {![llength $notch]} {
+    fail "the DIEAREA of $::env(HANDOFF_DEF) is no L with its notch to the northeast"
+  } else {
+    lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+    set intruders {}
+    foreach box [$master getObstructions] {
+      set layer [[$box getTechLayer] getName]
+      if {[$box xMin] < $notch_x1 && $notch_x0 < [$box xMax] && [$box yMin] < $notch_y1 && $notch_y0 < [$box yMax]} {
+        dict lappend intruders $layer [format "%.3f %.3f %.3f %.3f" {*}[lmap value \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]]
+      }
+    }
+    dict for {layer boxes} $intruders {
+      fail "LEF obstruction on $layer at ([lindex $boxes 0]) overlaps the notch, [llength $boxes] on this layer"
+    }
+  }
+
   # ENCLOSED PINS
   # A pin off the macro's outline, such as one on the notch edges, can only be reached along its own layer where
-  # one of its ends is free. The count is reported, not judged: the abstract covers the notch, which LEF cannot
-  # leave out of a macro.
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  # one of its ends is free. The count is reported, not judged.
   set step [expr {5 * $dbu}]
   set buckets {}
   foreach box [$master getObstructions] {
