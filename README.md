@@ -45,9 +45,11 @@ the L gives a core of 20,324 um2 in a 206.01 x 128.79 um bounding box
 
 Open items:
 
-- The abstract LEF is the bounding rectangle and obstructs the notch, so the
-  regionizer cannot be placed in it from the abstract alone (integration
-  notes, section Outline and pins).
+- The abstract LEF keeps the bounding rectangle as its size. Its obstructions
+  leave the notch free, and the L is given on an OVERLAP layer, which the
+  ASAP7 technology LEF lacks, so the chip must add that layer or place the
+  block from its DEF (integration notes, section Outline and pins). No
+  chip-level placement in the notch was tried.
 - `make signoff` has been run step by step on one build. Its run from a clean
   checkout is recorded in the run records once it has finished.
 
