@@ -84,7 +84,8 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage check gave 100% of lines and of branches on
-the first eleven runs, against a bar of 90%. Its mutant check passed in the default draw with 28
+the twelve runs in run r03, against a bar of 90%, and CI runs it on every
+landing since RTL freeze. Its mutant check passed in the default draw with 28
 of 30 caught (one further mutant proved equivalent, two set aside as changes
 of a RAM's idle pins) and 20 of 20 in control logic, and in the draw with
 seed 7 with 29 of 30 and 19 of 20. The survivors are:
@@ -109,7 +110,9 @@ Other checks
 * The scan flush shifts a pattern and a walking one through all 8 chains of
   the placed netlist at 100 MHz. A cut chain and a chain that skips two flops
   each made it fail.
-* Equivalence of the placed netlist with the RTL is proved with scan held off.
+* Equivalence of the placed netlist with the RTL is proved with scan held off
+  in CI. On the final layout the sign-off command's equiv, rtl and gatesim
+  checks passed in run r03.
 
 Known weaknesses
 ----------------
