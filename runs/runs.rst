@@ -49,3 +49,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,874 placed, 26,532 die
      - ``r03_signoff_pass.rst``
+   * - r04
+     - 1d3cb93
+     - clean ``make signoff``, PASS
+     - +43.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 6,874 placed, 26,532 die
+     - ``r04_clean_make_signoff.rst``

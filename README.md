@@ -17,7 +17,8 @@ the neighbouring regionizer; pins on the edges, the SRAMs labelled).
 ## Targets and results
 
 The design is signed off: the sign-off command gave SIGNOFF PASS on run r03,
-and the project's own checks pass on the same layout. Figures that rest on
+and `make signoff` from a clean checkout (run r04) rebuilt the same GDS byte
+for byte, passed the whole sign-off again and passed every own check. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
 
 | target | required | measured | run |
@@ -50,8 +51,9 @@ Open items:
   ASAP7 technology LEF lacks, so the chip must add that layer or place the
   block from its DEF (integration notes, section Outline and pins). No
   chip-level placement in the notch was tried.
-- `make signoff` has been run step by step on one build. Its run from a clean
-  checkout is recorded in the run records once it has finished.
+- Every figure that rests on the SRAMs' typical-only views is an estimate,
+  and the two surviving mutants and the bench's known weaknesses are listed
+  in the verification note.
 
 ## Layout of the repository
 
