@@ -32,6 +32,56 @@ def drop_ports(text, top, ports):
     return text[:header.start()] + head + body + text[end:]
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
+def merge_copies(text, pattern, buffers):
+    """The netlist with each copy of a cell taken out and its output joined to the original's output.
+
+    A copy is named as its original with a suffix that the pattern matches. It must be of the same cell, and
+    each of its inputs must come from the same net as the original's, seen through buffers."""
+    instances = {}
+    driver = {}
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        pins = dict(CONNECTION.findall(body))
+        instances[name] = (cell, pins, match.span())
+        if re.match(buffers, cell) and "Y" in pins and "A" in pins:
+            driver[pins["Y"]] = pins["A"]
+
+    def source(net):
+        seen = set()
+        while net in driver and net not in seen:
+            seen.add(net)
+            net = driver[net]
+        return net
+
+    merged = []
+    for name, (cell, pins, span) in instances.items():
+        found = re.search(pattern, name)
+        if not found:
+            continue
+        original = name[:found.start()]
+        if original not in instances:
+            raise SystemExit(f"eqcheck_job: {name} has no original {original}")
+        other_cell, other_pins, _ = instances[original]
+        if other_cell != cell or set(other_pins) != set(pins):
+            raise SystemExit(f"eqcheck_job: {name} is a {cell}, its original a {other_cell}")
+        outputs = [pin for pin in pins if pin in ("GCLK", "Y", "Q", "QN")]
+        for pin, net in pins.items():
+            if pin not in outputs and source(net) != source(other_pins[pin]):
+                raise SystemExit(f"eqcheck_job: {name} takes {pin} from {net}, its original from {other_pins[pin]}")
+        merged.append((span, [(pins[pin], other_pins[pin]) for pin in outputs]))
+    for span, _ in sorted(merged, reverse=True):
+        text = text[:span[0]] + text[span[1]:]
+    for _, joins in merged:
+        for net, target in joins:
+            text = re.sub(r"^\s*wire\s+" + re.escape(net) + r"\s*;\n", "", text, flags=re.M)
+            text = re.sub(r"(?<=[\s(,{])" + re.escape(net) + r"(?=[\s),;}])", lambda _: target, text)
+    return text, len(merged)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", type=Path, required=True, help="the job's folder, which holds in/ref.v and in/ref.v.boxes")
@@ -41,6 +91,9 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[], help="an output that the reference lacks")
     parser.add_argument("--constant", action="append", default=[], help="NAME=0 or NAME=1, an input held in both designs")
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--merge-copies", help="regular expression for the suffix of a cell's copies, which are joined "
+                        "to their original before the proof")
+    parser.add_argument("--buffers", default=r"^(BUF|HB)", help="regular expression for buffer cells")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="seconds before the job gives up")
     parser.add_argument("libs", nargs="+", type=Path, help="Liberty files, plain or gzip")
@@ -58,6 +111,9 @@ def main():
         print(f"eqcheck_job: the reference has {', '.join(unknowns)} (see in/ref.v.found), so golden_x is dont_care")
 
     netlist = args.netlist.read_text()
+    if args.merge_copies:
+        netlist, merged = merge_copies(netlist, args.merge_copies, args.buffers)
+        print(f"eqcheck_job: {merged} copies of cells joined to their originals")
     (inputs / "net.v").write_text(drop_ports(netlist, args.top, args.remove_port))
 
     libraries = inputs / "lib"

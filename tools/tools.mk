@@ -25,7 +25,9 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(CONSTRAINTS)
 # EQUIVALENCE
 # The scan chains are compared in functional mode: scan_en and test_mode are held at 0, and scan_out
 # is taken off the reference and off a copy of the netlist. eqcheck refuses paths through symbolic
-# links and inputs in its own folder, so the job runs in the real folder with its inputs in in/.
+# links and inputs in its own folder, so the job runs in the real folder with its inputs in in/. The layout
+# copies the clock gates of the port registers, one copy for each run of pins; the job joins each copy to
+# its original first, once it has found the same enable, test enable and clock on both.
 EQUIV_DIR := build/eqcheck
 EQUIV_NETLIST ?= $(PLACE_NETLIST)
 EQUIV_WALL ?= 3600
@@ -39,12 +41,22 @@ equivalence:
 	    --findings $(EQUIV_DIR)/in/ref.v.found -o $(EQUIV_DIR)/in/ref.v $(RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
 	python3 tools/eqcheck_job.py --work $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --top $(DESIGN) \
 	    --stages $(SYNTH_DIR)/stages --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --clock clk \
-	    --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) $(SLOW_LIBS)
+	    --merge-copies '$(GATE_COPY_SUFFIX)' --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) $(SLOW_LIBS)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee run.log
 
 eqcheck: equivalence
 
-.PHONY: equivalence eqcheck
+# A copy whose enable comes from another net must stop the job.
+GATE_COPY_SUFFIX := _copy[0-9]+$$
+
+equivalence-copies-fail:
+	mkdir -p build/own_checks
+	! python3 -c 'import sys, pathlib; sys.path.insert(0, "tools"); import eqcheck_job; \
+	    eqcheck_job.merge_copies(pathlib.Path("tests/cases/gate_copy_enable.v").read_text(), sys.argv[1], "^(BUF|HB)")' \
+	    '$(GATE_COPY_SUFFIX)' > build/own_checks/gate_copy_enable.txt 2>&1
+	grep -q 'copy1 takes ENA from buffered, its original from enable' build/own_checks/gate_copy_enable.txt
+
+.PHONY: equivalence eqcheck equivalence-copies-fail
 
 # OTHER STEPS
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
