@@ -7,6 +7,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PORT REGISTERS AT THEIR PINS
+# The registers that capture the inputs and drive the outputs, the inverters between an output register
+# and its pin, and their clock gates (copied so that each serves one run of pins) take the free sites
+# nearest their pins before anything else is placed. They stay FIRM for the rest of the flow, so that
+# legalization moves the cells around them instead.
+source $flow_dir/port_registers.tcl
+set count [port_register_table $out_dir/port_registers.tsv $::env(PORT_INPUTS) $::env(PORT_OUTPUTS) \
+  $::env(PORT_GATE_FANOUT) $::env(PORT_GATE_CELL)]
+puts "place: $count port register table rows"
+set lefs [lmap lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { list --lef $lef }]
+puts [exec python3 $flow_dir/port_sites.py --table $out_dir/port_registers.tsv \
+  --def [file rootname $::env(FLOORPLAN_ODB)].def {*}[concat {*}$lefs] --padding $::env(PORT_SITE_PADDING) \
+  --tcl $out_dir/port_sites.tcl --report $out_dir/port_sites.rpt]
+source $out_dir/port_sites.tcl
+
 # FIRST PLACEMENT
 # Only for the locations that the scan chains are stitched by.
 set started [clock seconds]

@@ -8,10 +8,16 @@ import re
 import sys
 
 import pin_order
+import port_bounds
 
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 ORIENTATION = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+SEQUENTIAL = ("SDFH", "DFFHQN", "DFF", "SDF")
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINV")
+INSERTED_BUFFERS = ("port_buffer_*", "hold*")
+LOGIC_LEVELS = 2
 
 # Port prefixes and the edge of the L that each must lie on.
 PIN_EDGES = [
@@ -50,6 +56,41 @@ def read_lef_sizes(paths):
                 elif name and words[:1] == ["SIZE"]:
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_spacers(paths):
+    """Fill and decap masters (CLASS CORE SPACER)."""
+    spacers = set()
+    name = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif name and words[:3] == ["CLASS", "CORE", "SPACER"]:
+                    spacers.add(name)
+    return spacers
+
+
+def read_lef_directions(paths):
+    """{master: {pin: direction}} from the PIN blocks of the LEFs."""
+    directions = {}
+    name = pin = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name, pin = words[1], None
+                    directions[name] = {}
+                elif name and words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif pin and words[:1] == ["DIRECTION"]:
+                    directions[name][pin] = words[1].upper()
+                elif pin and words == ["END", pin]:
+                    pin = None
+    return directions
 
 
 def section(text, name):
@@ -147,7 +188,7 @@ class Check:
         return condition
 
 
-def check_outline(design, settings, sizes, frozen, check):
+def check_outline(design, settings, sizes, spacers, frozen, check):
     dbu = design["dbu"]
     die = design["die"]
     edges = l_edges(die)
@@ -173,9 +214,12 @@ def check_outline(design, settings, sizes, frozen, check):
     perimeter = 2 * (width + height)
     core_area = (polygon_area(die) - perimeter * margin + 4 * margin * margin) / dbu / dbu
 
-    # Cells that placement repair inserted (SOURCE TIMING) are reported apart.
+    # Cells that placement repair inserted (SOURCE TIMING) are reported apart. Fill in a routed DEF only
+    # takes the sites that are left, so it is not counted.
     cells = macros = repair = 0.0
     for name, component in design["components"].items():
+        if component["master"] in spacers:
+            continue
         size = sizes.get(component["master"])
         if not check.expect(size, f"no LEF size for {component['master']}"):
             continue
@@ -334,7 +378,7 @@ def check_chains(design, settings, check):
         name for name, component in components.items()
         if re.sub(r"x\d+$", "", component["master"].split("_")[0]) in families
     }
-    buffers = {name for name, component in components.items() if component["master"].startswith(("BUF", "INV", "CKINV"))}
+    buffers = {name for name, component in components.items() if component["master"].startswith(("BUF", "HB", "INV", "CKINV"))}
     loads = {}
     drives = {}
     net_of = {}
@@ -405,6 +449,154 @@ def check_chains(design, settings, check):
     print(f"scan chains  {len(lengths)} of {', '.join(str(length) for length in lengths)} flops")
 
 
+def check_port_registers(design, settings, sizes, directions, def_file, frozen, bounds_file, report, check):
+    components = design["components"]
+    dbu = design["dbu"]
+    reach = float(settings["PORT_REGISTER_REACH"])
+
+    # The bounds table must be what its generator writes from the frozen data now.
+    outline_file, frozen_pins = frozen
+    expected = port_bounds.generate(
+        outline_file, frozen_pins, sizes, reach, float(settings["PORT_REGISTER_STACKING"]),
+        float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]),
+    )
+    with open(bounds_file) as text:
+        check.expect(text.read() == expected,
+                     f"{bounds_file} differs from what scripts/port_bounds.py writes now (make port-bounds)")
+    bounds = port_bounds.read_bounds(bounds_file)
+    edges = {row["pin"]: row["edge"] for row in pin_order.read_table(frozen_pins)}
+
+    memories = (settings["TRACK_MACRO"], settings["CLUSTER_MACRO"])
+
+    def master(instance):
+        return components[instance]["master"]
+
+    def pins_of(instance):
+        pins = directions.get(master(instance))
+        if not pins:
+            raise ValueError(f"no LEF pin directions for {master(instance)}")
+        return pins
+
+    def is_register(instance):
+        name = master(instance)
+        if name.startswith("ICG"):
+            return False
+        return name.startswith(SEQUENTIAL) or "CLK" in directions.get(name, {})
+
+    def is_buffer(instance):
+        return master(instance).startswith(BUFFERS) or any(
+            fnmatch.fnmatchcase(instance, pattern) for pattern in INSERTED_BUFFERS)
+
+    # Drivers and loads of every net
+    net_of = {}
+    driver = {}
+    loads = {}
+    for net, terminals in design["nets"].items():
+        for instance, pin in terminals:
+            net_of[(instance, pin)] = net
+            if instance == "PIN":
+                continue
+            direction = pins_of(instance).get(pin)
+            if direction == "OUTPUT":
+                driver[net] = (instance, pin)
+            elif direction == "INPUT":
+                loads.setdefault(net, []).append((instance, pin))
+
+    def capturing(net):
+        """Registers whose D the net reaches through buffers and up to LOGIC_LEVELS other cells."""
+        found = set()
+        best = {net: 0}
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            levels = best[current]
+            for instance, pin in loads.get(current, ()):
+                if is_register(instance):
+                    if pin == "D":
+                        found.add(instance)
+                    continue
+                if master(instance).startswith("ICG") or master(instance) in memories:
+                    continue
+                step = levels if is_buffer(instance) else levels + 1
+                if step > LOGIC_LEVELS:
+                    continue
+                for output, direction in pins_of(instance).items():
+                    following = net_of.get((instance, output))
+                    if direction == "OUTPUT" and following and best.get(following, LOGIC_LEVELS + 1) > step:
+                        best[following] = step
+                        pending.append(following)
+        return found
+
+    def launching(net):
+        """The register whose Q or QN reaches the net through buffers and inverters, or None."""
+        for _ in range(64):
+            instance, pin = driver.get(net, (None, None))
+            if instance is None:
+                return None
+            if is_register(instance):
+                return instance if pin in ("Q", "QN") else None
+            if not (is_buffer(instance) or master(instance).startswith(INVERTERS)):
+                return None
+            inputs = [name for name, direction in pins_of(instance).items() if direction == "INPUT"]
+            if len(inputs) != 1:
+                return None
+            net = net_of.get((instance, inputs[0]))
+        return None
+
+    def centre(instance):
+        component = components[instance]
+        if component["x"] is None:
+            raise ValueError(f"{instance} is not placed")
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        return component["x"] + width * dbu / 2, component["y"] + height * dbu / 2
+
+    # Port pins by their first shape's centre
+    _, _, def_pins = pin_order.read_def(def_file)
+    rows = []
+    for name in sorted(def_pins):
+        pin = def_pins[name]
+        if not port_bounds.in_groups(name.split("[")[0]) or pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not check.expect(pin["shapes"], f"port pin {name} has no placed shape"):
+            continue
+        _, x0, y0, x1, y1 = pin["shapes"][0]
+        pin_x, pin_y = (x0 + x1) / 2, (y0 + y1) / 2
+        net = net_of.get(("PIN", name))
+        if pin["direction"] == "input":
+            registers = sorted(capturing(net)) if net else []
+        else:
+            launched = launching(net) if net else None
+            registers = [launched] if launched else []
+        if not check.expect(registers, f"no register found for port {name}"):
+            continue
+        bound = bounds.get(name, reach)
+        for register in registers:
+            cell_x, cell_y = centre(register)
+            distance = (abs(cell_x - pin_x) + abs(cell_y - pin_y)) / dbu
+            rows.append((edges.get(name, "unknown"), name, pin["direction"], register, distance, bound))
+
+    # Over the bound
+    over = [row for row in rows if row[4] > row[5]]
+    for edge, name, _, register, distance, bound in over:
+        check.expect(False, f"port register {register} of {name} is {distance:.2f} um from its pin, "
+                            f"bound {bound:g} um")
+
+    # Worst per edge
+    for edge in sorted({row[0] for row in rows}):
+        worst = max((row for row in rows if row[0] == edge), key=lambda row: row[4])
+        print(f"port regs    {edge}: worst {worst[4]:.2f} um of {worst[5]:g} at {worst[1]} ({worst[3]})")
+    print(f"port regs    {len(rows)} registers on {len({row[1] for row in rows})} ports, "
+          f"{len(over)} over their bound (reach {reach:g} um, {len(bounds)} pins bounded by {bounds_file})")
+
+    if report:
+        with open(report, "w") as out:
+            out.write("edge\tport\tdirection\tregister\tdistance_um\tbound_um\n")
+            for edge, name, direction, register, distance, bound in rows:
+                out.write(f"{edge}\t{name}\t{direction}\t{register}\t{distance:.3f}\t{bound:g}\n")
+
+
 def check_layers(settings, check):
     top = SIGNAL_LAYERS[-1]
     for variable in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER"):
@@ -421,6 +613,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--outline", help="frozen outline, by default the settings' FROZEN_OUTLINE")
     parser.add_argument("--pins", help="frozen pin table, by default the settings' FROZEN_PINS")
+    parser.add_argument("--bounds", help="port register bounds, by default the settings' PORT_BOUNDS")
+    parser.add_argument("--port-report", help="TSV of every port register with its distance and bound")
     args = parser.parse_args()
 
     check = Check()
@@ -430,11 +624,14 @@ def main():
         design = read_def(args.def_file)
         with open(args.outline or settings["FROZEN_OUTLINE"]) as text:
             frozen = json.load(text)
-        edges = check_outline(design, settings, sizes, frozen, check)
+        edges = check_outline(design, settings, sizes, read_lef_spacers(args.lef), frozen, check)
         if edges:
             check_macros(design, settings, sizes, edges, frozen, check)
             check_pins(design, edges, args.def_file, args.pins or settings["FROZEN_PINS"], check)
         check_chains(design, settings, check)
+        frozen_files = (args.outline or settings["FROZEN_OUTLINE"], args.pins or settings["FROZEN_PINS"])
+        check_port_registers(design, settings, sizes, read_lef_directions(args.lef), args.def_file, frozen_files,
+                             args.bounds or settings["PORT_BOUNDS"], args.port_report, check)
         check_layers(settings, check)
     except (OSError, KeyError, ValueError, AttributeError) as error:
         check.failures.append(f"could not check: {error!r}")
