@@ -65,8 +65,9 @@ source-signoff:
 # OWN CHECKS ON BAD INPUTS
 # Each own check must reject its known bad case with its own finding. The floorplan check's cases are made
 # from the flow settings and the placed DEF themselves, so that they follow them: the signal layers raised
-# to M9, trk_valid moved one track along the notch floor, and the notch corner lowered by two rows. The
-# floorplan itself must stop on a utilization ceiling set below the netlist's.
+# to M9, trk_valid moved one track along the notch floor, the notch corner lowered by two rows, and the
+# registers of trk_data[5] and cand_data[0] moved 30 um inward from their pins. The floorplan itself must
+# stop on a utilization ceiling set below the netlist's.
 FLOORPLAN_CHECK_LEFS := $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
 BAD_DIR := build/own_checks/bad
 
@@ -90,16 +91,26 @@ own-checks-fail:
 	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/changed_outline.def --settings flow/flow.mk \
 	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/changed_outline.txt
 	grep -q '^FAIL: the die .* is not the frozen outline' $(BAD_DIR)/changed_outline.txt
+	awk 'function move(step) { for (i = 1; i < NF; i++) if ($$i == "PLACED" || $$i == "FIXED") $$(i + 3) += step } \
+	    $$2 == "track_writer.beat_data\\[5\\]$$_DFF_P_" { move(-30000) } \
+	    $$2 == "assembly.cand_data\\[0\\]$$_DFF_P_" { move(30000) } { print }' $(PLACE_DEF) \
+	    > $(BAD_DIR)/moved_registers.def
+	! cmp -s $(PLACE_DEF) $(BAD_DIR)/moved_registers.def
+	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/moved_registers.def --settings flow/flow.mk \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/moved_registers.txt
+	grep -q '^FAIL: port register .* of trk_data\[5\] is .* um from its pin' $(BAD_DIR)/moved_registers.txt
+	grep -q '^FAIL: port register .* of cand_data\[0\] is .* um from its pin' $(BAD_DIR)/moved_registers.txt
 	! $(MAKE) floorplan FLOORPLAN_DIR=$(BAD_DIR)/ceiling UTILIZATION_CEILING=40 > $(BAD_DIR)/ceiling.txt 2>&1
 	grep -q 'floorplan: utilization .* is above the ceiling of 40%' $(BAD_DIR)/ceiling.txt
+	$(MAKE) equivalence-copies-fail
 	$(MAKE) backend-checks-fail
 
 # WHOLE SIGN-OFF
 # Rebuilds every stage to GDS and the hand-off views, then runs the sign-off command and the project's own
 # checks on the final layout. Each step runs even when an earlier one failed, and the target fails at the end.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-SIGNOFF_STEPS := whole-signoff worst-paths reset-x scan-flush-final clock-tree bus-plan vt-mix-final floorplan-check \
-    handoff-checks-fail chip-trial-checks-fail
+SIGNOFF_STEPS := whole-signoff worst-paths reset-x scan-flush-final clock-tree bus-plan hold-count vt-mix-final \
+    floorplan-check floorplan-check-final handoff-checks-fail chip-trial-checks-fail
 
 signoff:
 	$(MAKE) synth

@@ -18,15 +18,35 @@ export MIN_CLOCK_ROUTING_LAYER := M4
 export MEMORY_CLOCK_LEAD := 60  # ps ahead of the registers that feed each macro
 export MEMORY_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 export MEMORY_CLOCK_SIZES := $(foreach size,2 3 4 5 6f 8,BUFx$(size)_ASAP7_75t_R BUFx$(size)_ASAP7_75t_L)
-export MEMORY_CLOCK_REACH := 60  # um from the clock pin to the tree net's driver
+export MEMORY_CLOCK_REACH := 60  # um from the clock pin to the pin where it taps the tree net
+# Input port branches: the hold slack at the fast corner that the input registers' clock aims for, the
+# farthest that it may take them ahead of the mean arrival at the slow corner (the clock check allows 50),
+# and how far from its gate or register a branch may leave the tree.
+export PORT_HOLD_AIM := 12  # ps
+export PORT_CLOCK_GUARD := 20  # ps
+# Gates of the registers that copy the input registers directly, hung with them, each with its lead (ps)
+# over them. The cluster station stays on the tree, because the cluster link SRAMs take their clock lead
+# from it, and with it hung their lead at the fast corner fell below its window.
+export PORT_STAGE_GATES := track_writer.station_gate.gate_cell:6
+export PORT_CLOCK_REACH := 150  # um
+export PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
+export PORT_BRANCH_WIRE_LAYER := M6
+export PORT_CLOCK_SIZES := $(foreach size,3 4 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_L)
 # Port registers beyond the window from the mean clock arrival are listed, and beyond the limit (the
 # clock check's 5% of the period) they stop the stage.
-export PORT_REGISTER_WINDOW := 30  # ps
+export PORT_REGISTER_WINDOW := 40  # ps
 export PORT_REGISTER_LIMIT := 50  # ps
 
 # TIMING REPAIR
 export SETUP_MARGIN := 10  # ps
 export HOLD_MARGIN := 12  # ps
+# Hold repair may also use the delay cells, which synthesis and the other repairs leave alone. One of them
+# closes what took two or three buffers.
+export HOLD_DELAY_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+# The cells that an input bit's one hold cell is chosen from, by delay, and the margin that it aims for.
+# The ports' paths have no skew inside the block to cover, so their margin is the smaller.
+export PORT_HOLD_CELLS := BUFx2_ASAP7_75t_R $(HOLD_DELAY_CELLS)
+export PORT_HOLD_MARGIN := 8  # ps
 export PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 # SCAN SHIFT
@@ -39,7 +59,7 @@ export SCAN_IN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 # Ends below these targets are repaired (ps), on the parasitics of ECO_SPEF_DIR where it is given. Hold
 # on paths from the ports reads a few ps worse at sign-off than on the flow's extraction.
 export ECO_SETUP_TARGET ?= 0
-export ECO_HOLD_TARGET ?= 8
+export ECO_HOLD_TARGET ?= 5
 export ECO_SPEF_DIR ?=
 
 # ROUTING
@@ -70,7 +90,7 @@ CLEAN_DIRS += $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)
 
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACE_ODB) flow/cts.tcl flow/scan_hold.tcl $(BACKEND_COMMON)
+$(CTS_ODB): $(PLACE_ODB) flow/cts.tcl flow/port_registers.tcl flow/scan_hold.tcl $(BACKEND_COMMON)
 	rm -rf $(CTS_DIR)
 	mkdir -p $(CTS_DIR)
 	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log

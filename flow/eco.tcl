@@ -50,7 +50,8 @@ proc cell_state {block} {
   return $state
 }
 
-# A target above 0 makes the stage repair ends that meet timing narrowly.
+# A target above 0 makes the stage repair ends that meet timing narrowly. Hold is repaired up to its target
+# alone, since a margin of HOLD_MARGIN there pads every end that routing left between the two.
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_short [expr {$setup < $setup_target}]
@@ -69,7 +70,9 @@ if {!$setup_short && !$hold_short && $violations == 0} {
     if {$setup_short} {
       repair_timing -setup -setup_margin [expr {max($::env(SETUP_MARGIN), $setup_target)}]
     }
-    repair_timing -hold -hold_margin [expr {max($::env(HOLD_MARGIN), $hold_target)}]
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $hold_target
+    set_dont_use $::env(HOLD_DELAY_CELLS)
 
     set locked {}
     foreach inst [$block getInsts] {

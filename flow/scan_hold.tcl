@@ -16,7 +16,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # hold repair here, in a session of their own under the shift constraints.
 estimate_parasitics -placement
 report_stage_timing "scan shift, before repair" $report_file
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # The chain heads are timed from the ports against the mean clock arrival, which moves more from
 # placement to sign-off than the skew between neighbouring flops does. They get a wider margin of

@@ -8,7 +8,9 @@ from pathlib import Path
 
 # BOUNDS
 # Every arrival is taken midway between the early and late one, as sign-off takes it. The port registers'
-# window is sign-off's for ASAP7, the smaller of 5% of the period and 30 ps. The macros' lead is set at the
+# window is sign-off's for ASAP7, the larger of 5% of the period and 30 ps, which its report gives as 50 ps
+# at 1 GHz. The input registers are clocked ahead of the mean by design and must stay inside it. The
+# macros' lead is set at the
 # slow corner, and at the fast one the window shrinks with the registers' mean insertion delay, since every
 # stage of the tree scales alike. The register skew bound is a tenth of the period, because the stage budget
 # keeps no share for skew beyond the clock uncertainty.
@@ -156,7 +158,7 @@ def measure(dump, bounds, scale):
     figures["leads"] = leads
 
     # PORT REGISTERS
-    window = min(bounds["port_window_percent"] / 100 * period, bounds["port_window_ps"])
+    window = max(bounds["port_window_percent"] / 100 * period, bounds["port_window_ps"])
     figures["port_window"] = window
     offsets = {}
     for name in dump["ports"]:

@@ -28,7 +28,7 @@ clock-tree:
 BUS_PLAN_DEF ?= $(FINAL_DEF)
 BUS_PLAN ?= scripts/bus_plan.toml
 # The run whose final DEF the document's header names
-BUS_PLAN_RUN ?= r05
+BUS_PLAN_RUN ?= r07
 BUS_PLAN_LEFS := $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
 
 bus-plan:
@@ -38,6 +38,19 @@ bus-plan:
 	    --max-layer $(MAX_ROUTING_LAYER) --rst $(OWN_CHECKS_DIR)/bus_plan.rst --csv $(OWN_CHECKS_DIR)/bus_plan.csv \
 	    | tee $(OWN_CHECKS_DIR)/bus_plan.txt
 
+# INPUT HOLD CELLS
+# Every input bit may carry HOLD_CELLS_PER_BIT hold cells at most. The aim is one, which 352 of the 377 bits
+# reach; the others carry up to four (run r07), against up to five before the input registers were clocked
+# ahead. The count also gives the cells behind the input registers and in the whole layout.
+HOLD_COUNT_DEF ?= $(FINAL_DEF)
+HOLD_CELLS_PER_BIT ?= 4
+
+hold-count:
+	test -s $(HOLD_COUNT_DEF)
+	mkdir -p $(OWN_CHECKS_DIR)
+	python3 scripts/hold_count.py --def $(HOLD_COUNT_DEF) $(BUS_PLAN_LEFS) --max-per-bit $(HOLD_CELLS_PER_BIT) \
+	    --csv $(OWN_CHECKS_DIR)/hold_count.csv | tee $(OWN_CHECKS_DIR)/hold_count.txt
+
 # BAD INPUTS
 # Each check must reject its case with its own finding, since a crash would also end in a non-zero status.
 # The bus plan's relay case passes with its own plan, and each bad plan differs from that in one entry.
@@ -45,6 +58,9 @@ bus-plan:
 # pin that the LEF calls a signal. Its bad plan drops the long one-bit bus.
 backend-checks-fail:
 	mkdir -p $(OWN_CHECKS_DIR)
+	! python3 scripts/hold_count.py --def tests/cases/hold_count_two_cells.def $(BUS_PLAN_LEFS) --max-per-bit 1 \
+	    > $(OWN_CHECKS_DIR)/hold_count_bad.txt
+	grep -q '^FAIL: trk_valid carries 2 hold buffers, more than 1' $(OWN_CHECKS_DIR)/hold_count_bad.txt
 	! python3 scripts/clock_tree.py --slow tests/cases/clock_tree_late_port_slow.txt \
 	    --fast tests/cases/clock_tree_late_port_fast.txt > $(OWN_CHECKS_DIR)/clock_tree_bad.txt
 	grep -q '^FAIL: slow: port register unit.r5' $(OWN_CHECKS_DIR)/clock_tree_bad.txt
@@ -71,7 +87,7 @@ backend-checks-fail:
 	    --plan tests/cases/bus_plan_one_bit_unplanned.toml > $(OWN_CHECKS_DIR)/bus_plan_one_bit_unplanned.txt
 	grep -q '^FAIL: source.select spans .* and has no plan entry' $(OWN_CHECKS_DIR)/bus_plan_one_bit_unplanned.txt
 
-.PHONY: clock-tree bus-plan backend-checks-fail
+.PHONY: clock-tree bus-plan hold-count backend-checks-fail
 
 # WORST PATHS
 # The final layout with the sign-off command's own parasitics and applied constraints, timed one corner and
