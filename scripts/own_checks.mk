@@ -91,8 +91,9 @@ backend-checks-fail:
 
 # WORST PATHS
 # The final layout with the sign-off command's own parasitics and applied constraints, timed one corner and
-# one mode a session, with each stage's wire delay apart from its cell delay. This is a record for the run
-# notes, not a check.
+# one mode a session, with each stage's wire delay apart from its cell delay, the worst hold path from each
+# input group at FF, and the port registers' clock arrival at SS and FF. This is a record for the run notes,
+# not a check.
 PATHS_DIR := $(OWN_CHECKS_DIR)/paths
 PATHS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 PATHS_THREADS ?= 4
@@ -101,6 +102,9 @@ PATHS_RUN = PATHS_THREADS=$(PATHS_THREADS) PATHS_DEF=$(FINAL_DEF) openroad -exit
 # register unclocked in mode shift. The run-time copies of the sequential views drop that condition.
 PATHS_LIB_DIR := $(PATHS_DIR)/lib
 PATHS_VIEW = $(if $(findstring _SEQ_,$(1)),$(PATHS_LIB_DIR)/$(notdir $(1)),$(1))
+
+# Port groups whose registers' clock arrival is reported, as NAME PATTERN pairs.
+PATHS_GROUPS := trk trk_* clu clu_* ft_in ft_in[*] cand cand_* ft_out ft_out[*]
 
 worst-paths:
 	test -s $(FINAL_DEF)
@@ -114,11 +118,12 @@ worst-paths:
 	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(PATHS_LIB_DIR)/$$(basename $$lib) || exit 1; \
 	done
 	PATHS_LIBS="$(foreach lib,$(SLOW_LIBS),$(call PATHS_VIEW,$(lib)))" PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef \
-	    PATHS_SDC=$(SIGNOFF_OUT)/timing/func/SS/effective.sdc PATHS_CHECK=max PATHS_COUNT=5 \
+	    PATHS_SDC=$(SIGNOFF_OUT)/timing/func/SS/effective.sdc PATHS_CHECK=max PATHS_COUNT=5 PATHS_GROUPS='$(PATHS_GROUPS)' \
 	    PATHS_OUT=$(PATHS_DIR)/func_SS_setup.rpt $(PATHS_RUN) > $(PATHS_DIR)/func_SS_setup.log 2>&1
 	for mode in func shift; do \
 	    PATHS_LIBS="$(foreach lib,$(FAST_LIBS),$(call PATHS_VIEW,$(lib)))" PATHS_SPEF=$(PATHS_SPEF_DIR)/FF.spef \
-	    PATHS_SDC=$(SIGNOFF_OUT)/timing/$$mode/FF/effective.sdc PATHS_CHECK=min PATHS_COUNT=5 PATHS_FROM='ft_in[*]' \
+	    PATHS_SDC=$(SIGNOFF_OUT)/timing/$$mode/FF/effective.sdc PATHS_CHECK=min PATHS_COUNT=5 \
+	    PATHS_FROM='trk_* clu_* ft_in[*]' PATHS_GROUPS="$$([ $$mode = func ] && echo '$(PATHS_GROUPS)')" \
 	    PATHS_OUT=$(PATHS_DIR)/$${mode}_FF_hold.rpt $(PATHS_RUN) > $(PATHS_DIR)/$${mode}_FF_hold.log 2>&1 || exit 1; \
 	done
 	python3 scripts/worst_paths.py $(PATHS_DIR)/func_SS_setup.rpt $(PATHS_DIR)/func_FF_hold.rpt \
