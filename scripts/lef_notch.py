@@ -133,6 +133,40 @@ def main():
     pins_checked = 0
     failures = []
 
+    # Pin shapes by layer, so that the block's own wire that continues a pin is not left as an obstruction
+    # against it: a top router finds no access point on a pin that an obstruction abuts on its layer.
+    pin_shapes = {}
+    current = None
+    current_layer = None
+    for line in lines:
+        stripped = line.strip()
+        match = re.match(r"^PIN\s+(\S+)", stripped)
+        if match:
+            current = match.group(1)
+        elif current and stripped == f"END {current}":
+            current = None
+        elif current:
+            layer = LAYER.match(line)
+            if layer:
+                current_layer = layer.group(1)
+            rect = RECT.match(line)
+            if rect and current_layer:
+                shape = tuple(to_units(value, lef_units) for value in rect.groups()[2:])
+                pin_shapes.setdefault(current_layer, []).append(
+                    (min(shape[0], shape[2]), min(shape[1], shape[3]), max(shape[0], shape[2]), max(shape[1], shape[3])))
+
+    def continues_pin(layer_name, shape):
+        for x0, y0, x1, y1 in pin_shapes.get(layer_name, ()):
+            within_x = x0 <= shape[0] and shape[2] <= x1
+            within_y = y0 <= shape[1] and shape[3] <= y1
+            touches_y = shape[3] == y0 or shape[1] == y1
+            touches_x = shape[2] == x0 or shape[0] == x1
+            if (within_x and touches_y) or (within_y and touches_x):
+                return True
+        return False
+
+    dropped = 0
+
     def flush_layer():
         if layer_line is not None and layer_rects:
             output.append(layer_line)
@@ -187,6 +221,9 @@ def main():
         indent, mask = rect.group(1), rect.group(2)
         shape = tuple(to_units(value, lef_units) for value in rect.groups()[2:])
         shape = (min(shape[0], shape[2]), min(shape[1], shape[3]), max(shape[0], shape[2]), max(shape[1], shape[3]))
+        if continues_pin(LAYER.match(layer_line).group(1), shape):
+            dropped += 1
+            continue
         if not overlaps(shape, notch):
             layer_rects.append(line)
             after += 1
@@ -210,7 +247,8 @@ def main():
         out.writelines(output)
     nx0, ny0, nx1, ny1 = (to_microns(value, lef_units) for value in notch)
     print(f"lef_notch: notch ({nx0}, {ny0}) to ({nx1}, {ny1}) um, {pins_checked} pin rectangles clear of it")
-    print(f"lef_notch: {before} obstruction rectangles in, {after} out, plus 2 on OVERLAP")
+    print(f"lef_notch: {before} obstruction rectangles in, {after} out, plus 2 on OVERLAP, "
+          f"{dropped} that continue a pin on its layer left out")
 
 
 if __name__ == "__main__":
