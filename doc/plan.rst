@@ -190,14 +190,16 @@ read bus round the inner corner therefore gets a register stage of its own.
 
 Port budgets count from the mean clock arrival at the registers. After the
 input or output delay, uncertainty, derate, clock-to-output or setup and the
-30 ps window that the port registers may stand from the mean, about 480 ps of
-logic and wire remain for ``trk_*`` and ``ft_in``, 385 ps for ``clu_*``,
-350 ps for ``cand_*`` and 300 ps for ``ft_out``. Every port register is
-therefore placed at its pins, with nothing but a buffer between.
+50 ps window that the port registers may stand from the mean, about 460 ps of
+logic and wire remain for ``trk_*`` and ``ft_in``, 365 ps for ``clu_*``,
+330 ps for ``cand_*`` and 280 ps for ``ft_out``. Every port register is
+therefore placed at its pins, with nothing but a delay cell or a buffer
+between (see Port registers below).
 
 The feedthrough crosses about 200 um from the notch wall to the southwest
-corner in exactly 3 cycles. Its stages sit at the wall pins, near the middle
-of the path and at the southwest corner, so each leg is about 100 um.
+corner in exactly 3 cycles. Its first stage sits at the wall pins and its
+last at the southwest corner pins, with the middle stage between, so the two
+full cycles carry the crossing.
 
 Floorplan
 ---------
@@ -249,6 +251,59 @@ they are clocked about 60 ps ahead of the registers that drive them rather
 than given hold buffers on about 1,000 pins; their 218 ps read access absorbs
 the offset. Port registers stay within the clock check's window of the mean
 arrival.
+
+Port registers
+--------------
+
+Every register that captures an input bit or drives an output bit stands at
+its pin. Before global placement these registers, the inverters between an
+output register and its pin and their clock gates take the free sites nearest
+their pins and stay fixed for the rest of the flow. Where a macro slot covers
+the edge in front of a pin, the register takes the nearest site beside the
+macro, and the pin's bound is listed in ``flow/port_bounds.csv``: the
+distance to the nearest free core plus 5 um for the rows that fill up first.
+Each port clock gate is copied so that one copy serves at most 24 neighbouring
+pins, because a single gate along a whole edge put up to 58 ps of tree behind
+it.
+
+The input budgets count from the mean arrival with a minimum input delay of
+0 ps, so the hold check of an input register at FF compares:
+
+* data: the reference register's early clock, 5% below the mean arrival of
+  about 140 ps, plus the port's own 2 to 4 ps;
+* required: the input register's late clock, 5% above its own arrival, plus
+  8 ps of uncertainty and a hold time of about 5 ps behind a gate copy (15 ps
+  behind one gate for the whole edge).
+
+With the input register at the mean, a bit misses hold by 40 to 45 ps at FF.
+Closing that by the clock alone would take the input registers about 36 ps
+ahead of the mean at FF, about 60 ps at SS, beyond the 50 ps window that the
+sign-off allows registers on port paths. We therefore split it.
+
+* The input gate copies leave the clock net before the tree is built and each
+  gets a branch of its own, a buffer that taps the tree where the timer's
+  arrival brings its registers' hold slack closest to the aim, but no more than
+  ``PORT_CLOCK_GUARD`` (20 ps) ahead of the mean at SS in the flow's estimate.
+  The input groups stand 20 to 23 ps ahead of the mean at SS and 10 to 12 ps
+  at FF on average, the farthest register 33 ps at SS (run r07).
+* Each input bit then takes the one delay cell at its pin (``HB4xp67``,
+  43 ps at FF and 94 ps at SS, or the next smaller one that suffices) that
+  closes hold with 8 ps of margin at both corners, and later repairs leave its
+  nets alone. A bit that even the largest cell leaves short is left to hold
+  repair.
+* The five input registers without a gate (the valid and first bits) stay on
+  the tree, because a branch to one register routes up to 20 ps faster than
+  its estimate and took them outside the window.
+* A register copied directly from an input register loses the hold margin
+  that the input register gave up. The track write station's gate is hung
+  like the input gates, 6 ps ahead of the track input registers. The cluster
+  write station stays on the tree, because the cluster link SRAMs take their
+  60 ps clock lead from it, and with the station hung that lead fell below its
+  window at FF.
+
+The output registers stay on the tree, about 5 to 7 ps after the mean at both
+corners (run r07), where output hold needs their clock-to-output and the
+output budgets keep over 300 ps of setup slack.
 
 Full scan uses 8 chains of muxed scan flops, stitched by location after the
 first global placement. The ASAP7 scan flops have only an inverted output, so
