@@ -64,19 +64,22 @@ C2. Feedthrough
   in reset.
 
 C3. Port budgets
-  The budgets below count from the mean clock arrival at the block's port
+  The budgets below count from the mean clock arrival at the block's
   registers, which the block's constraints name as the reference pin of
-  every port delay. The port registers stand within 8.4 ps before and
-  11.2 ps after that mean at the slow corner (r05, clock tree check), so a
-  chip that balances its tree to the block's clock pin meets the budgets as
-  written. The minimum input delay is 0 ps at every input: the block closes
-  hold against a neighbour whose output changes at the very clock edge. At
-  FF the input registers capture on their late clock, 13 to 32 ps after the
-  reference's early clock behind their input clock gates, so the inputs
-  carry 1,159 hold buffers (475 on ``clu_*``, 450 on ``trk_*``, 234 on
-  ``ft_in``), up to 5 a bit on ``clu_data``. A neighbour's real minimum
-  clock-to-output (about 20 ps at FF for a register) would remove most of
-  them, and both teams must agree it before the block's constraints change.
+  every port delay. The minimum input delay is 0 ps at every input: the block
+  closes hold against a neighbour whose output changes at the very clock
+  edge. Every register on an input or output bit stands at its pin (within
+  20 um, or the bound of ``flow/port_bounds.csv`` where a macro slot covers
+  the edge). The input registers capture ahead of that mean, by 10 to 12 ps
+  at FF and 20 to 23 ps at SS on average for each input group, the farthest
+  33 ps at SS (r07, worst-path record), inside the sign-off's 50 ps window.
+  Each input bit then closes hold with one delay cell at its pin, but for 25
+  bits that carry 2 to 4 (run r07 record); the inputs carry 419 hold cells in
+  all, against 1,160 in release 1.0. The output registers stand 5 to 7 ps
+  after the mean. A chip that balances its tree to the block's clock pin
+  meets the budgets as written. A neighbour's real minimum clock-to-output
+  (about 20 ps at FF for a register) would remove most of the input cells,
+  and both teams must agree it before the block's constraints change.
 
   =====================  ===========================  ==========================
   ports                  neighbour                    delay outside the block
@@ -90,10 +93,12 @@ C3. Port budgets
 
 C4. Clock insertion delay
   The clock pin sits on the notch wall at the inner corner. From the pin the
-  registers see the clock at 186 to 229 ps (mean 210 ps) at the slow corner
-  and at 110 to 142 ps (mean 126 ps) at the fast corner, and the SRAMs 30 to
-  56 ps before the registers that feed them. The chip's tree balances to the
-  block's pin with these delays, which the timing models carry.
+  registers see the clock at 203 to 255 ps (mean 238 ps) at the slow corner
+  and at 123 to 160 ps (mean 144 ps) at the fast corner, and the SRAMs 22 to
+  58 ps before the registers that feed them (r07, clock tree check). The
+  input registers are clocked ahead of the mean by branches of their own
+  (contract C3). The chip's tree balances to the block's pin with these
+  delays, which the timing models carry.
 
 C5. Reset
   ``rst_n`` is asynchronous, active low, synchronized inside, and must be low
@@ -107,7 +112,7 @@ C6. Scan
   8 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en``
   high at 100 MHz. The ASAP7 scan flops have only an inverted output, so a
   chain with an odd number of flops inverts. The test controller must
-  expect these lengths and polarities (r05, scan flush on the final
+  expect these lengths and polarities (r05 and r07, scan flush on the final
   netlist):
 
   =====  ======  =========
@@ -128,10 +133,10 @@ C6. Scan
 
 C7. IR share
   ``VDD`` and ``VSS`` reach the block on its M9 straps. The block's own
-  static drop, fed over all its M9 straps, is 2.66% on VDD and 2.49% on VSS
-  at the workload's 71.6 mW (r05), against a limit of 3% for each rail. The
+  static drop, fed over all its M9 straps, is 2.64% on VDD and 2.49% on VSS
+  at the workload's 71.3 mW (r07), against a limit of 3% for each rail. The
   chip's grid drop to those straps adds to it, so the chip must keep its own
-  share at or below 0.34% of the supply at the block, or budget the sum
+  share at or below 0.36% of the supply at the block, or budget the sum
   against its total. The figures rest on the SRAMs' typical-only views and
   are estimates.
 
@@ -146,7 +151,10 @@ C8. What the abstract leaves out
   ``-through``, so the chip's constraints must bound ``ctl_ack``,
   ``ctl_rdata`` and ``scan_out`` themselves, as the block's own constraints
   do. ``scan_en``, ``test_mode``, ``scan_in`` and ``ctl_wdata[31:21]`` have
-  no arcs. The abstract carries no antenna figures.
+  no arcs. The abstract carries no antenna figures. Where the block's own wire
+  continues a pin inward on the pin's layer and abuts it, it is left out of
+  the obstructions (19 such rectangles in r07), since a top router finds no
+  access point on a pin that an obstruction abuts on its layer.
 
 Outline and pins
 ----------------
@@ -184,7 +192,7 @@ and the L blocked for routing on M2 to M7 except a 0.2 um band along the
 notch. It passes when every notch pin is routed to the stand-in with no
 violation and the stand-in is clear of the L. A copy of the abstract with
 ``trk_valid`` moved under the block's obstructions, and a stand-in grown
-0.96 um into the L, each fail it. The result on the layout of run r05:
+0.96 um into the L, each fail it. The result on the layout of run r07:
 
 * With the kit's technology LEF, OpenROAD warns ``undefined layer (OVERLAP)
   referenced`` and drops the L, so the abstract is the bounding rectangle.
@@ -199,9 +207,9 @@ violation and the stand-in is clear of the L. A copy of the abstract with
   against the ``OVERLAP`` rectangles and against the L of the block's DEF.
 * Every notch floor pin (138 of 138) and notch wall pin (138 of 138) is
   routed to the stand-in with 0 violations after detailed routing. Without a
-  fence, 41 of the 276 routes run up to 1.87 um into the L through gaps in
+  fence, 8 of the 276 routes run up to 1.40 um into the L through gaps in
   the block's obstructions. With the L blocked, no route enters it.
-* Global routing ends with ``GRT-0116`` (overflow 135 unfenced, 130
+* Global routing ends with ``GRT-0116`` (overflow 437 unfenced, 146
   fenced). The overflow sits in the gcells of the notch pins, which the
   block's edge obstructions leave without capacity, and the detailed routes
   there are clean.

@@ -245,8 +245,8 @@ Clocks and test
 
 The clock enters at the inner corner of the L, about 40 um from its centroid,
 which keeps the tree's longest branch short. Every pipeline group has a clock
-gate (the ASAP7 ``ICGx1`` cell behind ``clock_gate``) whose test pin takes
-``scan_en``. The macros need 50 ps of hold on every input at every corner, so
+gate (the ASAP7 ``ICGx1`` cell behind ``clock_gate``, ``ICGx4`` for the
+copies of the port registers' gates) whose test pin takes ``scan_en``. The macros need 50 ps of hold on every input at every corner, so
 they are clocked about 60 ps ahead of the registers that drive them rather
 than given hold buffers on about 1,000 pins; their 218 ps read access absorbs
 the offset. Port registers stay within the clock check's window of the mean

@@ -123,8 +123,11 @@ Other checks
   the placed netlist at 100 MHz. A cut chain and a chain that skips two flops
   each made it fail.
 * Equivalence of the placed netlist with the RTL is proved with scan held off
-  in CI. On the final layout the sign-off command's equiv, rtl and gatesim
-  checks passed in run r03.
+  in CI. The layout copies the clock gates of the port registers, and the
+  proof joins each copy to its original first, once it has found the same
+  enable, test enable and clock on both; a copy with another enable stops it
+  (a bad case in CI). On the final layout the sign-off command's equiv, rtl
+  and gatesim checks passed in runs r03 to r07.
 
 Known weaknesses
 ----------------

@@ -79,3 +79,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,874 placed, 26,532 die
      - ``r06_release_1_0.rst``
+   * - r07
+     - 5d7cc1d
+     - port registers at their pins, input registers clocked ahead, one delay cell a bit on most inputs; clean ``make signoff`` with ``--record``, PASS
+     - +44.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 6,755 placed, 26,532 die
+     - ``r07_port_registers.rst``
