@@ -119,6 +119,21 @@ proc tree_source {net} {
   }
 }
 
+# Connects a sink pin through a new buffer at (x, y) to a tree net, or moves the buffer's input to another.
+proc hang_on {buffer iterm net cell pin name x y} {
+  global block dbu
+  if {$buffer eq ""} {
+    $iterm connect $net
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
+    return [$block findInst [get_full_name $buffer]]
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  return $buffer
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -214,18 +229,8 @@ proc hang_branch {name iterm source registers data_pins fixed guard index} {
     if {$best eq ""} break
     lassign $best cost net arrival distance cx cy
     if {$buffer ne "" && $cost >= abs($fast - $want)} break
-    if {$buffer eq ""} {
-      $iterm connect $net
-      set buffer [insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -load_pins $sink_pin \
-        -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
-        -buffer_name port_clock_$index -net_name port_clock_$index]
-      set buffer [$block findInst [get_full_name $buffer]]
-    } else {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $net
-      $buffer setLocation $cx $cy
-    }
+    set buffer [hang_on $buffer $iterm $net $::env(PORT_CLOCK_BUFFER) $sink_pin port_clock_$index $cx $cy]
+    $buffer setLocation $cx $cy
     set state [port_sink_state $registers $data_pins $mean_slow]
     lassign $state fast_slack fast slow_slack slow offset
     dict set tried [list $net $cx $cy] $fast
@@ -250,9 +255,7 @@ proc hang_branch {name iterm source registers data_pins fixed guard index} {
   }
   lassign $closest tap reached
   lassign $tap net cx cy
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
+  hang_on $buffer $iterm $net {} {} {} {} {}
   $buffer setLocation $cx $cy
   set chosen [[$buffer getMaster] getName]
   foreach size [expr {abs($reached - $want) < 3 ? {} : $::env(PORT_CLOCK_SIZES)}] {
@@ -390,17 +393,7 @@ foreach entry $memory_pins {
     lassign $best cost net arrival distance
     if {$pass > 0 && $cost >= abs($reached - $target)} break
     lappend tried $net
-    if {$buffer eq ""} {
-      $iterm connect $net
-      set buffer [insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -load_pins [get_pins $pin_name] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name memory_clock_$index -net_name memory_clock_$index]
-      set buffer [$block findInst [get_full_name $buffer]]
-    } else {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $net
-    }
+    set buffer [hang_on $buffer $iterm $net $::env(MEMORY_CLOCK_BUFFER) [get_pins $pin_name] memory_clock_$index $x $y]
     estimate_parasitics -placement
     set reached [get_property [get_pins $pin_name] arrival_max_rise]
     set delay [expr {$reached - $arrival}]

@@ -11,22 +11,12 @@ import argparse
 import csv
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from port_bounds import read_lef_sizes  # noqa: E402
 
 ORIENT = {"N": "R0", "FS": "MX"}
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif name and words[:1] == ["SIZE"]:
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_def(path):

@@ -9,6 +9,7 @@ import sys
 
 import pin_order
 import port_bounds
+from port_bounds import read_lef_sizes
 
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -42,20 +43,6 @@ def read_settings(path):
             if match:
                 settings[match.group(1)] = match.group(2).split("#")[0].strip()
     return settings
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif name and words[:1] == ["SIZE"]:
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_lef_spacers(paths):
