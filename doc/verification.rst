@@ -127,7 +127,7 @@ Other checks
   proof joins each copy to its original first, once it has found the same
   enable, test enable and clock on both; a copy with another enable stops it
   (a bad case in CI). On the final layout the sign-off command's equiv, rtl
-  and gatesim checks passed in runs r03 to r07.
+  and gatesim checks passed in runs r03 to r08.
 
 Known weaknesses
 ----------------

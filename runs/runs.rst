@@ -89,3 +89,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,755 placed, 26,532 die
      - ``r07_port_registers.rst``
+   * - r08
+     - ceb0d09
+     - release 1.1, clean ``make signoff`` with ``--release``, PASS
+     - +44.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 6,755 placed, 26,532 die
+     - ``r08_release_1_1.rst``

@@ -9,36 +9,38 @@ candidates. It also carries the regionizer's 137-bit stream to the next slice
 in exactly 3 cycles. The block is built flat in ASAP7 at 1.0 GHz on an
 L-shaped outline with 16 SRAM macros.
 
-![routed layout](runs/r03_final.png)
+![routed layout](runs/r07_final.png)
 
-The picture is the routed layout of run r03, which runs r04 to r06 rebuilt
-byte for byte (the notch at the northeast holds the neighbouring regionizer;
-pins on the edges, the SRAMs labelled).
+The picture is the routed layout of run r07, which the release run r08
+rebuilt (the notch at the northeast holds the neighbouring regionizer; pins
+on the edges, the SRAMs labelled).
 
 ## Targets and results
 
-The design is signed off: `make signoff` from a clean checkout at the frozen
-outline (run r05) rebuilt the layout of runs r03 and r04 byte for byte, gave
-SIGNOFF PASS and passed every own check, and the release run r06 did the same
-under the sign-off command's release bars. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+The design is signed off: `make signoff` from a clean checkout gave SIGNOFF
+PASS and passed every own check in run r07 (commit 5d7cc1d, which wrote
+`runs/signoff.csv`) and again under the sign-off command's release bars in
+run r08 (release 1.1 below). Figures that rest on the SRAMs' typical-only
+timing views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +43.4 ps worst slack | r05 |
-| hold at FF and SS, both modes | no violation | +6.4 ps worst (shift, FF), +13.7 ps in `func` at FF | r05 |
-| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r05, bench `workload` |
-| region latency, last input beat to last candidate | 64 cycles at most | 47 | r05, bench `workload` |
-| feedthrough, port to port | exactly 3 cycles | 3 | r05, bench `workload` |
-| static IR drop per rail | 3% at most | 2.66% VDD, 2.49% VSS | r05 |
-| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.6 mW in all | r05 |
+| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +44.4 ps worst slack | r07 |
+| hold at FF and SS, both modes | no violation | +5.9 ps worst (shift, FF), +7.5 ps in `func` at FF | r07 |
+| port registers against the mean clock arrival | within 50 ps at every corner | 32.9 ps at SS, 20.7 ps at FF | r07 |
+| port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), 19.8 um of 24 on the notch floor, under 5 um elsewhere | r07 |
+| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r07, bench `workload` |
+| region latency, last input beat to last candidate | 64 cycles at most | 47 | r07, bench `workload` |
+| feedthrough, port to port | exactly 3 cycles | 3 | r07, bench `workload` |
+| static IR drop per rail | 3% at most | 2.64% VDD, 2.49% VSS | r07 |
+| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.3 mW in all | r07 |
 | utilization over the L | 48% at RTL freeze | 48.05% at freeze, 47.98% at the floorplan, ceiling 52% | r01, r05 |
-| SLVT share of cells | 25% at most | 0% | r05 (own check on the final netlist) |
-| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r05 |
-| cells | about 52,000 | 37,917 synthesized, 44,103 placed | r05 |
-| coverage, lines and branches | 90% | 100%, 100% | r05 |
-| mutants caught | 85%, 70% in control | 93.3%, 100% | r05 |
-| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r05 |
+| SLVT share of cells | 25% at most | 0% | r07 (own check on the final netlist) |
+| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r07 |
+| cells | about 52,000 | 37,917 synthesized, 43,116 placed | r07 |
+| coverage, lines and branches | 90% | 100%, 100% | r07 |
+| mutants caught | 85%, 70% in control | 93.3%, 100% | r07 |
+| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r07 |
 | `ALIGN_ERRORS` saturation | holds at 0xFFFF | holds after 66,135 errors | own run, CI |
 
 RTL freeze: the RTL is frozen at commit e70f353, the last change that a
@@ -49,49 +51,79 @@ the L gave a core of 20,324 um2 in a 206.01 x 128.79 um bounding box
 16 macro slots and all 854 pins are frozen data in `flow/frozen/`, generated
 by `make freeze` from the final layout of run r04. The floorplan reads them,
 reports utilization against the freeze figure and fails above 52%, and the
-floorplan check holds the placed design to them.
+floorplan check holds the placed and the final design to them.
 
-What the release closes and what stays open are under Release 1.0 below.
+## Releases
 
-## Release 1.0
+A release is named by the commit that was built and signed off, and by the
+commit that adds its documents. The repository keeps no tags.
 
-Release 1.0 is tagged `v1.0`. Its figures come from run r06, a clean
-`make signoff` of commit 5bcf21e with the sign-off command's release bars
-(`--release`), which gave SIGNOFF PASS with nothing open and passed every own
-step (`runs/r06_release_1_0.rst`). The tagged commit adds only documents to the
-commit that was built: that record, this section, two lines of the tools'
-notes and a count of the inputs' hold buffers in the integration notes and
-the r05 record. No build step reads them. The layout is byte for byte that of runs r03 to
-r05.
+| release | built and signed off | documents | run |
+|---|---|---|---|
+| 1.0 | 5bcf21e | a307058 | r06 |
+| 1.1 | ceb0d09 | the commits after it, which add only documents | r08 |
+
+Release 1.0 stays buildable from its commit: `make final` of a fresh
+checkout of 5bcf21e rebuilt its GDS byte for byte (see the r08 record).
+
+## Release 1.1
+
+Release 1.1 moves every port register to its pin and clocks the input
+registers ahead of the port reference, so that the inputs close hold with a
+delay cell at the pin in place of chains of hold buffers. The RTL, the
+constraints, the frozen outline, macro slots and pins, and every target of
+release 1.0 are unchanged. Its figures come from run r07 and the release run
+r08 (`runs/r07_port_registers.rst`, `runs/r08_release_1_1.rst`).
+
+Changed:
+
+- The registers on every `trk_*`, `clu_*`, `ft_in`, `cand_*` and `ft_out`
+  bit, their output inverters and their clock gates are placed from the pin
+  table before global placement, and each port clock gate is copied once for
+  every run of 24 pins. The floorplan check reports every port register's
+  distance to its pin and fails above 20 um, or above the bound of the 213
+  pins with a macro slot in front (`flow/port_bounds.csv`).
+- The input gate copies get clock branches of their own, tapped from the tree
+  by query, so that the input registers capture about 20 ps (SS) and 11 ps
+  (FF) ahead of the mean arrival, inside the sign-off's 50 ps window. Each
+  input bit then takes the one delay cell at its pin that closes hold at both
+  corners, chosen by query. The derivation is in the design plan (section
+  Port registers).
+- The inputs carry 419 hold cells against 1,160, and the layout 3,181 against
+  4,334 (`make hold-count`, a step of `make signoff`).
+- The abstract leaves out the short obstructions that continued a pin's own
+  wire, which kept the chip-level trial's router from a notch pin.
 
 Closed in this release:
 
-- Every target of the specification is met at the one level (table above),
-  with the die area at the frozen outline.
-- The outline, macro slots and pins are frozen data, held by the floorplan
-  check and by the hand-off pin table, which names the neighbour of every pin.
-- The bus plan gives every bus and one-bit net longer than a third of the
-  bounding box its stations, layers and repeaters with their reasons, and is
-  checked against the routed database.
-- The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC for
-  both modes, pin order) and a chip-level trial of the abstract, recorded in
-  the integration notes with the contracts that each neighbour must keep.
+- Port registers at their pins: the worst distance is 22.1 um against its
+  bound of 27 um, and 4.6 um on the notch wall, where release 1.0 had 153 um.
+- The inputs' hold buffers: 352 of the 377 input bits carry exactly one delay
+  cell, where release 1.0 put two to five on 302 bits.
 
 Open, none of them a missed target, so there is no `signoff/pending`:
 
+- 25 input bits carry 2 to 4 hold cells (ten `trk_data` bits, 14 `clu_data`
+  bits and `clu_first`), because the guard that keeps the input registers
+  inside the clock window stopped their branches short and the largest delay
+  cell left them a few ps short. Zero cells would need the input registers
+  about 60 ps ahead of the mean at SS, beyond the 50 ps window.
+- 190 hold cells stand on the copies into the write stations behind the input
+  registers, and 277 on the copy from the track write station into the
+  second station, which the track write station's early clock moved there.
+  The cluster write station stays on the main tree, since hanging it took the
+  cluster link SRAMs' clock lead below its window.
+- Hold in `func` at FF is +7.5 ps against +13.7 ps in release 1.0, since the
+  input bits' cells aim at 8 ps, and the mean clock insertion rose to 238 ps
+  at SS (from 209 ps) with the gates at the pin edges.
 - The abstract gives the L only on a layer of type `OVERLAP`, which the
   ASAP7 technology LEF lacks, and no OpenROAD placer command honours it: the
   chip places the regionizer with overlap allowed and checks the clearance
   itself, as the chip-level trial does. The trial has no power grid and no
   timing at the top, and the abstract carries no antenna figures.
-- The inputs carry 1,159 hold buffers (475 on `clu_*`, 450 on `trk_*`, 234
-  on `ft_in`) because every input's minimum delay is 0. A minimum delay from
-  each neighbour's own clock-to-output needs agreeing before the constraints
+- A minimum input delay from each neighbour's own clock-to-output would
+  remove most of the input cells; it needs agreeing before the constraints
   change (integration notes, contract C3).
-- The input registers of `clu_valid` and `clu_first` stand about 110 um of
-  wire from their pins, and some `cand_data` output registers 85 um from
-  theirs, against the plan's rule of port registers at their pins. Their
-  budgets are met (run r05).
 - Mutant survivors: `ctl_rdata[29]` stuck at 0 and a track link macro's
   address bit 6 stuck at 1 (and, with seed 7, a pair clock gate's enable
   stuck at 1), each with its reason in the verification note.
@@ -102,7 +134,7 @@ Open, none of them a missed target, so there is no `signoff/pending`:
   views is an estimate.
 - The bus plan's repeater ceilings were written with the routed figures in
   view, and it does not see long fan-outs inside one unit.
-- Cells come to 44,103 placed against the estimate of about 52,000. No logic
+- Cells come to 43,116 placed against the estimate of about 52,000. No logic
   was added to reach a size.
 
 ## Layout of the repository
@@ -116,7 +148,7 @@ Open, none of them a missed target, so there is no `signoff/pending`:
 | `tests/cases/` | generated bench cases and bad inputs for the project's own checks |
 | `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
 | `flow/` | the frozen outline, macro slots and pins, and the floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing, hand-off and chip-trial stages |
-| `scripts/` | the project's own checks (Vt mix, floorplan, clock tree, bus plan and its plan, pin order, worst-path record) |
+| `scripts/` | the project's own checks (Vt mix, floorplan and port registers, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record) |
 | `signoff/` | the sign-off configuration and the locked limits (a pending list stands here while a target is missed) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -135,8 +167,9 @@ takes about six minutes.
 views (`build/handoff/`), with the chip-level trial of the abstract, runs the
 whole sign-off command and then the project's own steps on the final layout:
 the worst-path record, the four-state reset run, the scan flush, the clock
-tree, the bus plan against its hand-written plan, the Vt mix, the floorplan
-check and the hand-off and chip-trial checks against their bad inputs. It
+tree, the bus plan against its hand-written plan, the count of hold cells on
+the inputs, the Vt mix, the floorplan check on the placed and the final
+layout and the hand-off and chip-trial checks against their bad inputs. It
 takes about half an hour, most of it in the sign-off command.
 
 The project needs the installed `signoff` command, which is its sign-off: only
