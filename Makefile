@@ -27,6 +27,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/chip_trial.mk
 include scripts/own_checks.mk
+include eco/eco.mk
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)

@@ -116,8 +116,12 @@ cluster ``j`` likewise. For every valid track ``i`` and valid cluster ``j``:
 * ``dphi = (phi_i - phi_j) mod 1024``, read as a 10-bit signed number
   (-512 to 511), so that the azimuth wraps.
 * ``dist2 = deta*deta + dphi*dphi`` (21 bits unsigned).
-* ``link[i][j] = 1`` when ``dist2 <= RADIUS2``. A null track or null cluster
-  has no links.
+* ``link[i][j] = 1`` when ``dist2 <= RADIUS2`` and ``pt_i >= LINK_PT_MIN``.
+  A null track or null cluster has no links, and neither has a track with
+  ``pt_i < LINK_PT_MIN``: it adds nothing to any ``sum_j`` or ``count_j``, its
+  ``acc_i`` is 0 and so is its ``calo_energy``, but it still gives its charged
+  candidate. With ``LINK_PT_MIN`` at its reset value 0 every track takes part
+  (release 1.3; release 1.2 had no such register).
 
 For each cluster ``j``:
 
@@ -209,6 +213,7 @@ first output beat changes                      ``F + 46``
 last output beat changes, ``cand_last`` high   ``F + 53``
 last ``RADIUS2`` write that the region uses    written at ``F + 19``
 last ``RESOLUTION`` write that it uses         written at ``F + 25``
+last ``LINK_PT_MIN`` write that it uses        written at ``F + 10``
 =============================================  ==============================
 
 A neighbour samples the last candidate at edge ``F + 54``, so the region
@@ -217,9 +222,13 @@ the limit of 64. At full rate a region leaves every
 8 cycles. No access ever waits, whatever slots are empty.
 
 A region uses one ``RADIUS2`` value for all of its 256
-pairs and one ``RESOLUTION`` value for all of its 16 clusters: the one held
+pairs, one ``RESOLUTION`` value for all of its 16 clusters and one
+``LINK_PT_MIN`` value for all of its 16 tracks: the one held
 after the last write at or before the edge in the table. A later
-write applies from the next region on.
+write applies from the next region on. A write is written at edge ``s + 2``
+of its access (Control port), so a write whose access is performed at
+``F + 10`` applies to the region of ``F`` and one performed at ``F + 11``
+applies from the next region on.
 
 Feedthrough
 -----------
@@ -289,12 +298,13 @@ Addresses are word addresses. Bits that the table does not name read 0.
 =======  ================  ======  ==========  ==============================================
 addr     name              access  reset       content
 =======  ================  ======  ==========  ==============================================
-0x0000   ``ID``            RO      0x50460102  [31:16] 0x5046, [15:8] version 1, [7:0] ``LINK_COLUMNS``
+0x0000   ``ID``            RO      0x50460202  [31:16] 0x5046, [15:8] version 2, [7:0] ``LINK_COLUMNS``
 0x0001   ``RADIUS2``       RW      0x00000400  [20:0] squared link radius, [31:21] read 0
 0x0002   ``RESOLUTION``    RW      0x00000010  [15:0] neutral resolution term, [31:16] read 0
 0x0003   ``STATUS``        W1C     0x00000002  [0] ``ALIGN_ERROR``, [1] ``RESET_SEEN``, writing 1 clears a bit
 0x0004   ``ALIGN_ERRORS``  RO      0x00000000  [15:0] slots with an alignment error, saturating at 0xFFFF
 0x0005   ``REGIONS``       RO      0x00000000  [31:0] accepted regions, wrapping
+0x0006   ``LINK_PT_MIN``   RW      0x00000000  [15:0] minimum track pt for linking, [31:16] read 0
 =======  ================  ======  ==========  ==============================================
 
 Where requests meet
@@ -312,6 +322,10 @@ Where requests meet
      - the read returns the value from before the edge
    * - ``RADIUS2`` or ``RESOLUTION`` write while a region is in the link phase
      - the region keeps one value throughout, as given under Timing at the ports
+   * - ``LINK_PT_MIN`` write while a region's tracks enter the link phase (``F + 11`` to ``F + 18``)
+     - the region keeps the value written at or before ``F + 10`` for all 16 tracks; the write applies from the next region on
+   * - ``LINK_PT_MIN`` write and a reset
+     - the reset returns ``LINK_PT_MIN`` to 0; a write that waited through the reset is performed after it, at ``max(s + 2, k + 4)``
    * - request during reset
      - waits and is performed after reset, at edge ``max(s + 2, k + 4)``
    * - acknowledged access when reset starts
