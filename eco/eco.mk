@@ -93,3 +93,14 @@ $(ECO1_FINAL_GDS): $(ECO1_FINAL_ODB) flow/gds_merge.py flow/image.tcl
 	    openroad -exit -no_splash flow/image.tcl > $(ECO1_FINAL_DIR)/image.log 2>&1
 
 .PHONY: eco1-final
+
+# EQUIVALENCE OF THE CHANGED LAYOUT
+# The final netlist of the change against the patched RTL, by the release's equivalence job.
+ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL))
+ECO1_EQUIV_DIR := $(ECO1_DIR)/eqcheck
+
+eco1-eqcheck: $(ECO1_FINAL_GDS)
+	$(MAKE) equivalence RTL="$(ECO1_RTL)" EQUIV_STAGES=$(ECO1_SYNTH_DIR)/stages EQUIV_DIR=$(ECO1_EQUIV_DIR) \
+	    EQUIV_NETLIST=$(ECO1_FINAL_DIR)/$(DESIGN).v
+
+.PHONY: eco1-eqcheck

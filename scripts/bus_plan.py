@@ -885,7 +885,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
-    parser.add_argument("--plan", type=Path, required=True, help="bus plan (TOML)")
+    parser.add_argument("--plan", type=Path, action="append", required=True,
+                        help="bus plan (TOML); a later plan adds entries and may not repeat a bus")
     parser.add_argument("--max-layer", default="M7", help="highest routing layer for signals (default M7)")
     parser.add_argument("--run", help="run whose final DEF this is, for the document's header")
     parser.add_argument("--rst", type=Path, help="plan and routed buses for the documents")
@@ -899,7 +900,13 @@ def main():
         if args.max_layer not in layer_order:
             raise Unparsed(f"no routing layer {args.max_layer} in the LEF files")
         top = layer_order.index(args.max_layer)
-        plan = read_plan(args.plan, layer_order)
+        plan = {}
+        for path in args.plan:
+            more = read_plan(path, layer_order)
+            for name in more:
+                if name in plan:
+                    raise Unparsed(f"{path}: bus {name} is planned in an earlier plan too")
+            plan.update(more)
         design = Design(masters, read_def(args.def_file, layers, vias))
         trees, limit = collect_trees(design)
         stages = register_stages(design, trees)
@@ -945,7 +952,7 @@ def main():
             print(f"    and {len(bus['ends']) - 8} more ends")
     if args.rst:
         source = f"the final DEF of run {args.run}" if args.run else f"{args.def_file}"
-        write_rst(args.rst, buses, layer_order, design.box, limit, f"{source} and the plan {args.plan}")
+        write_rst(args.rst, buses, layer_order, design.box, limit, f"{source} and the plan {' and '.join(str(path) for path in args.plan)}")
     if args.csv:
         write_csv(args.csv, buses, signal_layers)
 

@@ -164,6 +164,7 @@ class Logic:
 
     def __init__(self):
         self.numbers = {}
+        self.inverted = {}
 
     def number(self, key):
         return self.numbers.setdefault(key, len(self.numbers))
@@ -200,8 +201,6 @@ class Logic:
                 result = self.number((function, source[1], normal_inputs(function, inputs)))
         design.memo[net] = result
         return result
-
-    inverted = {}
 
 
 # SIMULATION
@@ -333,6 +332,12 @@ def tcl_patch(patch):
     return "\n".join(lines) + "\n"
 
 
+def new_name(prefix, name):
+    """A new gate or net keeps the unit part of its name, so that reports by unit still find it."""
+    unit, dot, leaf = name.rpartition(".")
+    return f"{unit}{dot}{prefix}{leaf}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--release", required=True, help="netlist of the release, from synthesis")
@@ -380,7 +385,7 @@ def main():
     for net, source in release.driver.items():
         if source[0] == "port" or release.holds_state(source[0]):
             continue
-        if layout.driver.get(net) == source and layout.instances[source[0]][0].split("_ASAP7")[0][:3] != "":
+        if layout.driver.get(net) == source:
             kept.setdefault(logic.of(release, net), net)
 
     # CONES
@@ -403,14 +408,14 @@ def main():
                     sys.exit(f"eco_cones: {source[0]} is not in the layout")
                 result = {"pin": [source[0], source[1]]}
             else:
-                result = {"new": args.prefix + net}
+                result = {"new": new_name(args.prefix, net)}
                 add_register(source[0])
         else:
             value = logic.of(changed, net)
             if value in kept:
                 result = {"net": kept[value]}
             else:
-                result = {"new": args.prefix + net}
+                result = {"new": new_name(args.prefix, net)}
                 nets[net] = result
                 add_cell(source[0])
         nets[net] = result
@@ -421,7 +426,7 @@ def main():
             return
         cell, pins = changed.instances[name]
         new_cells[name] = None
-        new_cells[name] = {"name": args.prefix + name, "master": cell,
+        new_cells[name] = {"name": new_name(args.prefix, name), "master": cell,
                            "pins": {pin: reference(net) for pin, net in sorted(pins.items())}}
 
     def add_register(name):
@@ -438,12 +443,9 @@ def main():
             sys.exit(f"eco_cones: output port {end[1]} changes, which the edit does not handle")
         name, pin = end
         if name not in release.instances:
-            add_register(name) if not changed.liberty[changed.instances[name][0]]["state"] or True else None
+            add_register(name)
             continue
         reconnect.append({"instance": name, "pin": pin, "to": reference(changed_ends[end])})
-
-    for register in list(new_registers.values()):
-        pass
 
     patch = {"release": args.release, "changed": args.changed, "layout": args.layout,
              "cells": sorted(new_cells.values(), key=lambda item: item["name"]),

@@ -26,7 +26,7 @@ clock-tree:
 
 # BUSES
 BUS_PLAN_DEF ?= $(FINAL_DEF)
-BUS_PLAN ?= scripts/bus_plan.toml
+BUS_PLAN ?= scripts/bus_plan.toml  # later plans add entries
 # The run whose final DEF the document's header names
 BUS_PLAN_RUN ?= r09
 BUS_PLAN_LEFS := $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
@@ -34,7 +34,7 @@ BUS_PLAN_LEFS := $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))
 bus-plan:
 	test -s $(BUS_PLAN_DEF)
 	mkdir -p $(OWN_CHECKS_DIR)
-	python3 scripts/bus_plan.py --def $(BUS_PLAN_DEF) $(BUS_PLAN_LEFS) --plan $(BUS_PLAN) --run $(BUS_PLAN_RUN) \
+	python3 scripts/bus_plan.py --def $(BUS_PLAN_DEF) $(BUS_PLAN_LEFS) $(addprefix --plan ,$(BUS_PLAN)) --run $(BUS_PLAN_RUN) \
 	    --max-layer $(MAX_ROUTING_LAYER) --rst $(OWN_CHECKS_DIR)/bus_plan.rst --csv $(OWN_CHECKS_DIR)/bus_plan.csv \
 	    | tee $(OWN_CHECKS_DIR)/bus_plan.txt
 
