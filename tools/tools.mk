@@ -30,6 +30,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(CONSTRAINTS)
 # its original first, once it has found the same enable, test enable and clock on both.
 EQUIV_DIR := build/eqcheck
 EQUIV_NETLIST ?= $(PLACE_NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_WALL ?= 3600
 CLEAN_DIRS += $(EQUIV_DIR)
 
@@ -40,7 +41,7 @@ equivalence:
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.v.found -o $(EQUIV_DIR)/in/ref.v $(RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
 	python3 tools/eqcheck_job.py --work $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --top $(DESIGN) \
-	    --stages $(SYNTH_DIR)/stages --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --clock clk \
+	    --stages $(EQUIV_STAGES) --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --clock clk \
 	    --merge-copies '$(GATE_COPY_SUFFIX)' --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) $(SLOW_LIBS)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee run.log
 
