@@ -320,6 +320,66 @@ diff -ruN a/model/pfl_model.py b/model/pfl_model.py
          return MODE_MASK, timeline.value(addr, edge - 1), MASK32
      if addr == ADDR_STATUS:
          value, mask = status_value(schedule, resets, errors, edge)
+diff -ruN a/model/test_pfl_model.py b/model/test_pfl_model.py
+--- a/model/test_pfl_model.py
++++ b/model/test_pfl_model.py
+@@ -4,7 +4,7 @@
+ sys.path.insert(0, str(Path(__file__).resolve().parent))
+ 
+ from pfl_model import (Cluster, Schedule, Track, distance2, link_region, pack_charged, pack_neutral,
+-                       simulate, ADDR_ALIGN_ERRORS, ADDR_REGIONS, MODE_MASK, MODE_RANGE)
++                       simulate, ADDR_ALIGN_ERRORS, ADDR_ID, ADDR_LINK_PT_MIN, ADDR_REGIONS, MODE_MASK, MODE_RANGE)
+ 
+ NULL_TRACK = Track()
+ NULL_CLUSTER = Cluster()
+@@ -156,6 +156,47 @@
+     assert result.outputs[4].edge == 10 + 67 + 46
+ 
+ 
++def test_link_pt_min_threshold():
++    tracks, clusters = padded([Track(1, 100, 0, 0, 7), Track(1, 99, 0, 1, 8), Track(1, 300, 0, 2, 9)],
++                              [Cluster(1, 1000, 0, 0, 5)])
++    result = link_region(tracks, clusters, 0x400, 16, 100)
++    assert [row[0] for row in result.links[:3]] == [1, 0, 1]
++    assert result.sums[0] == 400 and result.counts[0] == 2
++    assert result.accs[1] == 0 and result.calo[1] == 0
++    assert result.beats[0][0] == 0b0111
++    assert result.beats[0][1] >> 64 & (1 << 64) - 1 == pack_charged(tracks[1], 0)
++    assert result.beats[0][1] >> 128 & 7 == 2
++
++    everyone = link_region(tracks, clusters, 0x400, 16)
++    assert everyone.beats == link_region(tracks, clusters, 0x400, 16, 0).beats
++    assert everyone.counts[0] == 3
++    assert link_region(tracks, clusters, 0x400, 16, 301).sums[0] == 0
++
++
++def test_link_pt_min_register():
++    s = Schedule(end=400)
++    s.rst.append((6, 1))
++    tracks, clusters = padded([Track(1, 20, 0, 0), Track(1, 40, 0, 0)], [Cluster(1, 500, 0, 0)])
++    start = 12
++    for region in range(3):
++        s.pair(start + 8 * region, region, tracks, clusters)
++    s.access(start + 10 - 2, 1, ADDR_LINK_PT_MIN, 0xFFFF0021)            # performed at F + 10
++    s.access(start + 8 + 11 - 2, 1, ADDR_LINK_PT_MIN, 0x00000029)        # performed at F + 11 of the next
++    s.access(200, 0, ADDR_LINK_PT_MIN)
++    s.access(210, 0, ADDR_ID)
++    result = simulate(s)
++    assert [region.link_pt_min for *_, region in result.regions] == [0x21, 0x21, 0x29]
++    assert [region.counts[0] for *_, region in result.regions] == [1, 1, 0]
++    assert (s.ctl[2].mode, s.ctl[2].lo) == (MODE_MASK, 0x29)
++    assert s.ctl[3].lo == 0x50460202
++
++    s.reset(300, 306)
++    s.access(320, 0, ADDR_LINK_PT_MIN)
++    s.end = 500
++    simulate(s)
++    assert s.ctl[-1].lo == 0
++
++
+ def run_all():
+     failed = 0
+     tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
 diff -ruN a/tb/bolster_pfl_tb.sv b/tb/bolster_pfl_tb.sv
 --- a/tb/bolster_pfl_tb.sv
 +++ b/tb/bolster_pfl_tb.sv
@@ -338,7 +398,7 @@ diff -ruN a/tb/bolster_pfl_tb.sv b/tb/bolster_pfl_tb.sv
  
    // PORTS
    logic         clk;
-@@ -166,36 +167,73 @@
+@@ -166,36 +167,75 @@
      return int'(word[287:264]);
    endfunction
  
@@ -400,11 +460,13 @@ diff -ruN a/tb/bolster_pfl_tb.sv b/tb/bolster_pfl_tb.sv
 +        stimulus[in_from] = {24'(offset + 1), 4'(KIND_RESET), 260'h0};
 +        in_from++;
 +      end
++      // A word of ones is no record, so it stays where a file is missing.
++      stimulus[in_from] = '1;
 +      $readmemh(case_path(names[k], "in"), stimulus, in_from);
 +      $readmemh(case_path(names[k], "out"), expected, out_from);
 +      for (int i = in_from; i < WORDS && part_end < 0; i++) begin
 +        stimulus[i][287:264] = 24'(edge_of(stimulus[i]) + offset);
-+        if (edge_of(stimulus[i]) < previous)
++        if (edge_of(stimulus[i]) < previous || int'(stimulus[i][263:260]) > KIND_CONTROL)
 +          break;
 +        previous = edge_of(stimulus[i]);
 +        if (int'(stimulus[i][263:260]) == KIND_CONTROL)
@@ -438,16 +500,28 @@ diff -ruN a/tb/bolster_pfl_tb.sv b/tb/bolster_pfl_tb.sv
    endfunction
  
    // ERRORS
-@@ -465,7 +503,7 @@
+@@ -442,8 +482,9 @@
+ 
+   // VERDICT
+   function automatic void finish_run();
+-    int count = last_edges.size();
+-    int latency_max = 0;
++    int    count = last_edges.size();
++    int    latency_max = 0;
++    string run_label = then_name == "" ? case_name : {case_name, " and ", then_name};
+     if (edge_of(expected[expected_next]) != END_EDGE)
+       fail($sformatf("expected beats from edge %0d on never checked", edge_of(expected[expected_next])));
+     if (test_name == "workload") begin
+@@ -465,7 +506,7 @@
      if (test_name != "control" && control_accesses != file_requests)
        fail($sformatf("%0d of %0d control requests completed", control_accesses, file_requests));
      $display("run %s: %0d edges, %0d candidate beats, %0d regions, %0d control accesses, %0d feedthrough beats",
 -             case_name, edge_no, beats_checked, count, control_accesses, ft_beats);
-+             then_name == "" ? case_name : {case_name, " and ", then_name}, edge_no, beats_checked, count, control_accesses, ft_beats);
++             run_label, edge_no, beats_checked, count, control_accesses, ft_beats);
      if (errors + control_errors == 0)
        $display("BENCH PASS");
      else
-@@ -503,7 +541,7 @@
+@@ -503,7 +544,7 @@
    end
  
    // HUB PHASE OF THE CONTROL RUN
@@ -456,7 +530,7 @@ diff -ruN a/tb/bolster_pfl_tb.sv b/tb/bolster_pfl_tb.sv
  
    function automatic void reset_shadow();
      shadow[0] = ID_VALUE;
-@@ -512,10 +550,11 @@
+@@ -512,10 +553,11 @@
      shadow[3] = 32'h2;
      shadow[4] = 32'h0;
      shadow[5] = 32'h0;
@@ -469,7 +543,7 @@ diff -ruN a/tb/bolster_pfl_tb.sv b/tb/bolster_pfl_tb.sv
    endfunction
  
    function automatic void shadow_write(logic [15:0] address, logic [31:0] data);
-@@ -523,6 +562,7 @@
+@@ -523,6 +565,7 @@
        16'h0001: shadow[1] = data & 32'h001fffff;
        16'h0002: shadow[2] = data & 32'h0000ffff;
        16'h0003: shadow[3] = shadow[3] & ~(data & 32'h3);
@@ -477,7 +551,7 @@ diff -ruN a/tb/bolster_pfl_tb.sv b/tb/bolster_pfl_tb.sv
        default: ;
      endcase
    endfunction
-@@ -594,26 +634,27 @@
+@@ -594,26 +637,27 @@
    endtask
  
    task automatic hub_phase();
@@ -509,7 +583,7 @@ diff -ruN a/tb/bolster_pfl_tb.sv b/tb/bolster_pfl_tb.sv
  
      // rst_n asserted at every core cycle around a read and a write, from before the request is sampled to
      // after the acknowledge has fallen
-@@ -655,6 +696,8 @@
+@@ -655,6 +699,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
