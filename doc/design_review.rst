@@ -172,3 +172,123 @@ Second round
        all 8 and ``cand_last`` on the eighth, with or without valid lanes.
      - ``arithmetic`` (regions with few objects), every run's beat-by-beat
        check
+
+Release 1.3 change
+------------------
+
+The outline of the release 1.3 change (a programmable minimum track pT for
+linking, brought into the release 1.2 layout as an engineering change) was
+reviewed from the requirements, the plan and the outline alone, by a
+reviewer with no part in it. The rows below are its findings with their
+failing cases, and two found by our own runs while the change was built
+(DR-22, DR-23). The last column names the testbench run, the flow step or
+the sign-off check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-15
+     - high
+     - The copy's select was given as "station beat 0", which the plan does
+       not define. Decoded one edge late, a write landing at ``F + 10``
+       reaches beats 1 to 7 but not beat 0, so one region uses two values.
+       Decoded one edge early, the take edge moves to ``F + 9``, and behind
+       an empty slot the copy is never loaded.
+     - The select is the beat number registered with the link read data
+       (``load_beat``), which is 0 exactly at the station edge that takes beat
+       0 (``F + 11``). That edge compares with ``LINK_PT_MIN`` itself and
+       loads the copy, so an empty slot before the region changes nothing.
+       The interface note gives ``F + 10`` as the last write that a region
+       uses.
+     - ``config_race`` then ``link_pt_min``: writes performed at every offset
+       from ``F + 2`` to ``F + 19``, at ``F + 10`` and ``F + 11`` in both
+       directions, at full rate and behind empty slots
+   * - DR-16
+     - high
+     - The new register hangs on the control port's read data gate, whose
+       leaves drive the ``ctl_rdata`` registers, and the change locks every
+       cell, so nothing balances the new clock sinks. The reviewer asked
+       for a gate of the register map or a new one.
+     - The register map has no clock gate (its registers load by enable on
+       the ungated clock), and the read data gate opens at every write and
+       in reset, so it serves. Each new flop joins the leaf of its gate's
+       branch whose driver is nearest, after the flops are placed among that
+       gate's registers. ``ctl_rdata`` has no port register window (only the
+       ``trk``, ``clu``, ``ft`` and ``cand`` ports do).
+     - sign-off ``clocks`` and ``slack`` on the changed layout; ``[frozen]``
+       ``clock_tree`` with the 32 new flops as its only exception
+   * - DR-17
+     - medium
+     - The changed registers were found by simulating both synthesized
+       netlists; uniform random addresses hit ``0x0006`` once in 65,536
+       patterns, so an end that differs only there could be missed. The
+       claim that every output equals release 1.2's at the reset value was
+       false for the ``ID`` read.
+     - The patterns give each word a mode per block (random, mostly low,
+       mostly high, or a small number), which meets every address decode;
+       the final netlist is proved equal to the patched RTL, which would fail
+       on a missed end. The interface note's claim now excepts ``ID``.
+     - ``make eco1-eqcheck`` (the equivalence job) and sign-off ``equiv`` on
+       the changed layout
+   * - DR-18
+     - medium
+     - A track that is null on the link side but valid on the assembly side
+       is new. If the accumulator, the result hold or the share-sum select
+       depended on the link-side valid, a track linked in one region and
+       below the minimum in the next would keep a stale ``calo_energy``.
+     - None needed: the accumulator starts from 0 at each region's first
+       share and adds only shares whose link bit is set, and the hold and
+       the select take it whatever the valid bit. The charged candidate comes
+       from the track assembly copy, which the change leaves alone.
+     - ``link_pt_min``: the minimum at one of a region's own track pts in
+       every second region, and ``M - 1`` tracks in one region and the next
+   * - DR-19
+     - medium
+     - The path from the write data into the new register was called the
+       same as ``RADIUS2``'s; if it started at the pins, the new flops would
+       become port registers.
+     - ``LINK_PT_MIN`` loads from the same write data net as ``RADIUS2``
+       (the pins behind their port buffers, held stable by the handshake),
+       under the same ``qualified`` crossing entry. The ECO takes every
+       input behind its port buffer.
+     - sign-off ``crossings`` and ``electrical`` (port buffers) on the
+       changed layout
+   * - DR-20
+     - low
+     - The margin of the memory-to-station path rests on the memories'
+       typical-only views, and the compare takes much of it.
+     - The compare of both banks stands before the bank select (DR-22), and
+       the worst paths through it are reported from the sign-off parasitics.
+     - ``make worst-paths`` on the changed layout
+   * - DR-21
+     - low
+     - The three registers are taken at different edges (``F + 10``,
+       ``F + 19``, ``F + 25``), so a ``LINK_PT_MIN`` write followed within
+       eight edges by a ``RADIUS2`` write can give a region the new radius
+       with the old minimum.
+     - The interface note's timing table gives each register's edge, and a
+       hub that needs both together writes them a region apart.
+     - ``link_pt_min``: writes at each offset from ``F + 2`` to ``F + 19``
+   * - DR-22
+     - high
+     - With the compare behind the bank select of the link read data, the
+       path from ``load_bank`` through the select and the compare into the
+       station's valid bits missed setup by 30.6 ps at placement (slow
+       corner), and every cell of the start is locked.
+     - Both banks' pT are compared with the minimum before the bank select,
+       which then picks a compare result.
+     - ``flow/eco_change.tcl`` timing after repair; sign-off ``slack``
+   * - DR-23
+     - medium
+     - The first changed layout joined the new gates to the control port's
+       pins ahead of their port buffers (20 inputs), which sign-off's
+       ``electrical`` check failed.
+     - The ECO reads every input behind its port buffer, as the release's
+       own logic does.
+     - sign-off ``electrical`` on the changed layout

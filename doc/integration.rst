@@ -11,7 +11,11 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-layout.
+layout. From release 1.3, ``make signoff`` writes them from the layout of the
+release 1.3 change (design plan, section Release 1.3 change); the release 1.2
+layout is rebuilt and signed off on the way, and its pins, pin order,
+outline, placement and clock tree are held unchanged by the sign-off
+configuration of the change.
 
 =============================  ===================================================
 file                           content
@@ -32,6 +36,19 @@ file                           content
 Each timing model is written in a session with only its own corner loaded,
 from a copy of the constraints without ``set_driving_cell``, so the fast view
 carries fast delays and no port driver is counted twice.
+
+Registers and version
+---------------------
+
+Release 1.3 reads ``ID`` = 0x50460202 (version 2). It adds ``LINK_PT_MIN`` at
+word address 0x0006, RW, reset 0: tracks with a pT below it take no part in
+linking and still give their charged candidates. At its reset value the block
+behaves as release 1.2 (version 1) for every input, apart from ``ID``, so a
+hub that never writes it needs no change. A region takes the value written at
+``F + 10`` or earlier, ``RADIUS2`` at ``F + 19`` and ``RESOLUTION`` at
+``F + 25`` (interface note, Timing at the ports), so a hub that changes the
+minimum and the radius together writes them a region apart. The full map is
+in the interface note, section Registers.
 
 Contracts
 ---------

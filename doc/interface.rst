@@ -120,8 +120,9 @@ cluster ``j`` likewise. For every valid track ``i`` and valid cluster ``j``:
   A null track or null cluster has no links, and neither has a track with
   ``pt_i < LINK_PT_MIN``: it adds nothing to any ``sum_j`` or ``count_j``, its
   ``acc_i`` is 0 and so is its ``calo_energy``, but it still gives its charged
-  candidate. With ``LINK_PT_MIN`` at its reset value 0 every track takes part
-  (release 1.3; release 1.2 had no such register).
+  candidate. With ``LINK_PT_MIN`` at its reset value 0 every track takes part,
+  and every output is that of release 1.2, which had no such register, for
+  every input apart from the ``ID`` value.
 
 For each cluster ``j``:
 

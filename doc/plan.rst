@@ -450,3 +450,76 @@ sampled then without synchronizers of their own. The access is performed one
 cycle before the acknowledge rises. A core reset never cuts a handshake
 (DR-6), and a write that meets a hardware update of the same status bit loses
 to it.
+
+Release 1.3 change
+------------------
+
+Release 1.3 adds ``LINK_PT_MIN`` (interface note, Registers): a track whose
+pT is below it takes no part in linking. The release 1.2 sources, constraints
+and flow stay as they are, and ``make`` still rebuilds release 1.2 byte for
+byte. The change is a set of patches (``eco/rtl.patch`` for the RTL,
+``eco/tests.patch`` for the model, bench and cases) applied to a copy under
+``build/eco1/``, and a scripted stage that brings the patched design's
+changed logic into the routed release 1.2 database.
+
+Where the minimum is applied
+  At the track return station, the one register stage between the track
+  link copy and the tiles (``F + 11 + k`` for beat ``k``). A track below the
+  minimum enters the tiles as a null track, so no pair unit links it, its
+  linked pT is masked, its accumulator sums no share, and its result is 0.
+  The charged candidate comes from the track assembly copy, which the change
+  leaves alone. Both banks' pT are compared before the bank select, because
+  the select arrives late (DR-22).
+
+How the value gets there
+  ``LINK_PT_MIN`` stands in the register map at the control port, at the
+  north edge of the west leg, and is written at ``s + 2`` like every other
+  register. Its 16 flops take the control port's read data clock gate, which
+  opens at every access and in reset. The station takes it directly for beat
+  0 of a region (``F + 11``), and a 16-flop copy on the station's clock gate
+  loads it on the same edge for beats 1 to 7, so a region uses one value:
+  the one written at ``F + 10`` or earlier. At full rate the next region's
+  beat 0 is at ``F + 19``, one edge after the last use of the copy. The
+  value crosses about 65 um north to south and 35 um east to west, which is
+  more than a third of the bounding box's height, so the bus plan has an
+  entry for it (``eco/bus_plan.toml``: no station, M2 to M7, at most three
+  repeaters a bit).
+
+Cells and timing
+  32 scan flops (the register and its copy), four 16-bit compares, the copy's
+  select, the read case at ``0x0006`` and ID version 2. The new paths are
+  single-cycle: the link read data through the compare into the station's
+  valid bits, ``LINK_PT_MIN`` through the select and the compare, the
+  register into the copy, and the read multiplexer into ``ctl_rdata``. No
+  timing exception is added.
+
+The engineering change
+  ``make eco1-final`` synthesizes the patched copy with the release's
+  synthesis script. ``scripts/eco_cones.py`` compares the two synthesized
+  netlists end by end (register, clock gate and macro inputs, outputs): an
+  end whose logic differs in structure is changed if 196,608 simulated
+  patterns tell its values apart. Synthesis rebuilds unrelated logic
+  differently (about 2,200 ends differ in structure and not in value), so
+  structure alone would bring in thousands of gates. The changed ends are
+  the 32 new flops, ``ctl_rdata[15:0]`` and the station's two valid bits.
+  Their cones come from the patched netlist, down to registers, ports,
+  macros and nets that the layout holds with the same logic.
+  ``flow/eco_change.tcl`` then works on the release 1.2 final database: fill
+  out, the new cells and nets in, the changed register inputs moved, gates
+  left without load removed, the new flops placed among their clock gate's
+  registers and joined to its nearest leaf, stitched as two runs of 16 into
+  the nearest scan chains (an even run keeps a chain's polarity), every cell
+  of the start locked through placement and repair, repair with new cells
+  only, and the touched nets routed again globally and in detail. The
+  release's finishing script fills it and writes the GDS. The final netlist
+  is proved equal to the patched RTL by the equivalence job and by
+  sign-off.
+
+Targets of the change
+  The sign-off configuration ``signoff/bolster_pfl_eco1.toml`` includes the
+  locked limits, runs both modes on the patched design and keeps ports,
+  pins, pin order, outline, placement and clock tree frozen against the
+  rebuilt release 1.2 layout, with the removed gates and the new flops as
+  its only exceptions. Its goals come from the review's estimate of about
+  300 cells added, 90 removed and 480 nets routed again (design review,
+  release 1.3), at 1.5 times it, and no cell moved.

@@ -80,6 +80,56 @@ simulation together.
        both magnitudes and all sign combinations
      - 1,405
 
+Release 1.3 bench
+-----------------
+
+``eco/tests.patch`` gives the model the minimum and adds a generated case,
+``link_pt_min``, which the patched bench runs after ``config_race`` in the
+same run (``+test=config_race +then=link_pt_min``, a reset of 7 edges between
+them), so the bench keeps twelve runs. Every locked case's outputs come out of
+the patched model byte for byte, and only the ``ID`` reads in the inputs of
+``workload``, ``mixed_1`` and ``control`` expect version 2. The new case
+covers:
+
+* ``LINK_PT_MIN``'s reset value, read-back, bits [31:16] and ``ID``;
+* ``pt`` equal to the minimum links and one less does not, at all 16 track
+  positions, for 15 minimums from 1 to 0xFFFF;
+* the minimum back at 0 with tracks of pT 0;
+* a minimum above every pT at the largest radius (no links, every
+  ``calo_energy`` 0, every valid cluster a neutral candidate above
+  ``RESOLUTION``);
+* writes performed at every offset from ``F + 2`` to ``F + 19``, and at
+  ``F + 10`` and ``F + 11`` in both directions;
+* random regions whose minimum is one of their own tracks' pT every second
+  region;
+* a reset while a region links, with a read that waits through it and is
+  performed at ``k + 4``, and a write that waits through a reset and applies
+  to the region sampled at ``k + 4``.
+
+The generator checks the case itself: each region links as intended, and each
+timed write lands in the region that the interface note gives. Ten faults
+planted in a copy of the patched RTL (``>`` for ``>=``, the minimum taken at
+beat 1, no copy, reset value 1, bits [31:16] not zero, a decode of address
+bits [2:0] only, no reset, write bit 0 dropped, the old ``ID``, a 15-bit
+compare) each made the run fail. On the patched RTL the sign-off command's
+coverage check gave 100% of lines (388) and branches (121), and its mutant
+check 27 of 30 and 20 of 20 in control logic. The survivors are the two of
+release 1.2 named below, and the reset term of the copy's select, which only
+makes the copy known after reset: the copy is loaded at every region's beat
+0 before it is used, so no output depends on it, which the mutant check could
+not prove.
+
+The ``REGIONS`` counter's wrap has a bench of its own, ``tb/regions_wrap_tb.sv``
+(``make regions-wrap``, in CI), run on the release 1.2 RTL and on the patched
+copy. It deposits the counter to 0x1FFFFFFC and to 0xFFFFFFFC through the
+hierarchy, says so in its log, and then drives 8 regions across bit 29 and
+across the wrap, reading ``REGIONS`` through the hub after each. In CI a copy
+of the RTL whose read holds bit 29 at 0 must fail it with its own finding, so
+the ``ctl_rdata[29]`` survivor is caught there. The sign-off command's
+mutant check cannot take this bench as an extra bench, because its mutated
+design is flat and has no name to deposit into, so the survivor stays in its
+figures.
+
 Coverage and mutants
 --------------------
 
@@ -136,7 +186,8 @@ Known weaknesses
   one cycle fires in RTL runs that start from random register values, during
   the three edges before the reset reaches the memory enables. Runs from
   zero and the four-state run are not affected.
-* The wrap of ``REGIONS`` takes 2^32 regions and is not tested.
+* The wrap of ``REGIONS`` is tested only from a deposited count, not by
+  counting 2^32 regions.
 * The saturation run uses lone frames alone. That every other kind of error
   costs exactly one count is left to the bench's ``align`` run. It reads the
   counter 8 empty slots after the last error, which the interface note does

@@ -27,6 +27,12 @@ $(ECO1_DESIGN): $(ECO1_PATCHES) $(ECO1_SOURCES) eco/design_json.py eco/eco.mk
 
 .PHONY: eco1-source
 
+# The change's sources against its configuration: the patched RTL, bench and cases.
+eco1-source-signoff: $(ECO1_DESIGN)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff/eco1_source
+
+.PHONY: eco1-source-signoff
+
 # SYNTHESIS AND CHANGED LOGIC
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
 ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(DESIGN).v
@@ -104,3 +110,15 @@ eco1-eqcheck: $(ECO1_FINAL_GDS)
 	    EQUIV_NETLIST=$(ECO1_FINAL_DIR)/$(DESIGN).v
 
 .PHONY: eco1-eqcheck
+
+# SIGN-OFF OF THE CHANGE
+# The own checks of the whole sign-off read the changed layout, its sign-off run, its RTL, its scan chains
+# and its bus plan in place of the release's.
+ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO1_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco1
+ECO1_VIEW = FINAL_DIR=$(ECO1_FINAL_DIR) FINAL_ODB=$(ECO1_FINAL_ODB) FINAL_DEF=$(ECO1_FINAL_DEF) \
+    FINAL_GDS=$(ECO1_FINAL_GDS) SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
+    OWN_CHECKS_DIR=$(ECO1_DIR)/own_checks RTL="$(ECO1_RTL)" SCAN_CHAIN_RECORD=$(ECO1_EDIT_DIR)/scan_chains.txt \
+    BUS_PLAN="scripts/bus_plan.toml eco/bus_plan.toml" BUS_PLAN_RUN=$(ECO1_RUN)
+# The run whose layout the change's documents quote
+ECO1_RUN ?= r11

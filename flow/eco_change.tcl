@@ -36,7 +36,14 @@ proc reference_net {reference} {
   lassign $reference kind value
   switch $kind {
     port {
+      # An input is read behind its port buffer, as every other reader of the port does.
       set net [[$block findBTerm $value] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match port_buffer_* [[$iterm getInst] getName]]} {
+          set net [[[$iterm getInst] findITerm Y] getNet]
+          break
+        }
+      }
     }
     pin {
       lassign $value name pin

@@ -1,4 +1,3 @@
-# Release 1.3 (DRAFT)
 include = "signoff/bolster_pfl.limits.toml"
 name = "bolster_pfl_eco1"
 design = "build/eco1/design.json"
@@ -70,6 +69,34 @@ reason = "the chip's test controller drives test_mode to every slice; scan shift
 figure = "ir_drop_pct"
 max = 2
 
+# RELEASE 1.3 ON THE RELEASE 1.2 DATABASE
+# The change adds LINK_PT_MIN and its per-region copy, and moves the control read data and the track
+# station's valid bits to new logic. The start is release 1.2's final layout, rebuilt by make.
 [frozen]
 start = "build/final/bolster_pfl.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["control_port._*_", "sequencer._0971_", "sequencer._1008_", "config_regs.link_pt_min*", "sequencer.pt_min_copy*"]
+reason = """\
+control_port._*_: the gates of the control read multiplexer that the new read case and ID version 2 leave \
+without load are removed (placement). sequencer._0971_ and sequencer._1008_: the two gates of the track \
+station's valid bits, replaced by the compare with the minimum (placement). config_regs.link_pt_min* and \
+sequencer.pt_min_copy*: the 32 new scan flops join leaves of the clock gates of their groups, the control \
+port's read data gate and the track station's gate (clock_tree)."""
+
+# Targets of the change, set from its review's estimate before the first run of the change at 1.5 times
+# it: about 300 cells added, 90 removed and 480 nets routed again, and no cell of the start moved.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 450
+
+[[goal]]
+figure = "cells_removed"
+max = 135
+
+[[goal]]
+figure = "nets_rerouted"
+max = 720
