@@ -15,3 +15,21 @@ repeaters = 48
 repeater_reason = """\
 Three a bit: one at the register, one midway on the route of about 110 um and one for the branches to \
 the compare and the copy."""
+
+[[bus]]
+bus = "top logic -> sequencer"
+sinks = ["sequencer.pt_min_copy", "sequencer.station_track", "sequencer.expected_tag", "sequencer.queue_write",
+         "cluster_writer.link_write", "track_writer.link_write", "sequencer.align_error", "sequencer.region_accepted",
+         "sequencer.restart", "cluster_writer.station_gate.gate_cell (clock gate)",
+         "sequencer.queue_gate.gate_cell (clock gate)"]
+stations = 0
+reason = """\
+Synthesis leaves the frame checks' tag compares and the select of the minimum's copy as logic of the top \
+module, which feeds the sequencer. The select must act on the edge that takes a region's beat 0 \
+(F + 11), and the frame checks on the edge after each beat, so no leg has a station. The new copy and \
+its compare, placed by the station's clock gate, stretch the group to more than a third of the height."""
+layers = "M2-M7"
+repeaters = 8
+repeater_reason = """\
+Two on the select's leg to the copy and the compare, and up to two on each of the tag and grid legs \
+that repair may buffer."""
