@@ -161,9 +161,10 @@ ci:
 	$(MAKE) scan-flush
 	$(MAKE) own-checks-fail
 	$(MAKE) eco1-source-signoff
+	$(MAKE) eco1-source-fails
 	$(MAKE) regions-wrap
 	$(MAKE) regions-wrap-fail
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 .PHONY: synth early ci-flow clean model-check source-signoff own-checks-fail ci signoff whole-signoff release-1-2-gds eco1-steps \
     scan-flush-final vt-mix-final

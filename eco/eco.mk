@@ -10,6 +10,13 @@ ECO1_DESIGN := $(ECO1_DIR)/design.json
 ECO1_SOURCES := $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*) design.json $(CONSTRAINTS)
 CLEAN_DIRS += $(ECO1_DIR)
 
+# $(call eco1_apply,COPY): the patches in order, each exactly as written
+eco1_apply = for patch in $(ECO1_PATCHES); do \
+	    echo "eco1: applying $$patch"; \
+	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(1) < $$patch || \
+	        { echo "eco1: $$patch does not apply to the release 1.2 sources"; exit 1; }; \
+	done
+
 eco1-source: $(ECO1_DESIGN)
 
 $(ECO1_DESIGN): $(ECO1_PATCHES) $(ECO1_SOURCES) eco/design_json.py eco/eco.mk
@@ -17,15 +24,23 @@ $(ECO1_DESIGN): $(ECO1_PATCHES) $(ECO1_SOURCES) eco/design_json.py eco/eco.mk
 	mkdir -p $(ECO1_SRC)/tests
 	cp -r rtl tb model constraints design.json $(ECO1_SRC)/
 	cp -r tests/cases $(ECO1_SRC)/tests/
-	for patch in $(ECO1_PATCHES); do \
-	    echo "eco1: applying $$patch"; \
-	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO1_SRC) < $$patch || \
-	        { echo "eco1: $$patch does not apply to the release 1.2 sources"; exit 1; }; \
-	done
+	$(call eco1_apply,$(ECO1_SRC))
 	cd $(ECO1_SRC) && python3 model/make_cases.py
 	python3 eco/design_json.py --copy $(ECO1_SRC) --out $@
 
-.PHONY: eco1-source
+# A copy whose register map differs by one line from release 1.2 must stop the patches.
+ECO1_BAD := $(ECO1_DIR)_bad
+
+eco1-source-fails:
+	rm -rf $(ECO1_BAD)
+	mkdir -p $(ECO1_BAD)/src
+	cp -r rtl tb model design.json $(ECO1_BAD)/src/
+	sed -i 's/8.h01, 8.(LINK_COLUMNS)/8'"'"'h03, 8'"'"'(LINK_COLUMNS)/' $(ECO1_BAD)/src/rtl/config_regs.sv
+	! cmp -s rtl/config_regs.sv $(ECO1_BAD)/src/rtl/config_regs.sv
+	! ( $(call eco1_apply,$(ECO1_BAD)/src) ) > $(ECO1_BAD)/apply.log 2>&1
+	grep -q 'eco1: eco/rtl.patch does not apply to the release 1.2 sources' $(ECO1_BAD)/apply.log
+
+.PHONY: eco1-source eco1-source-fails
 
 # The change's sources against its configuration: the patched RTL, bench and cases.
 eco1-source-signoff: $(ECO1_DESIGN)
