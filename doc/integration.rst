@@ -129,16 +129,16 @@ C6. Scan
   8 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en``
   high at 100 MHz. The ASAP7 scan flops have only an inverted output, so a
   chain with an odd number of flops inverts. The test controller must
-  expect these lengths and polarities (r05 and r07, scan flush on the final
-  netlist):
+  expect these lengths and polarities (r11, scan flush on the final netlist
+  of release 1.3, whose 32 new flops joined chains 0 and 3 in runs of 16):
 
   =====  ======  =========
   chain  flops   output
   =====  ======  =========
-  0      1,121   inverted
+  0      1,137   inverted
   1      1,122   true
   2      1,121   inverted
-  3      1,122   true
+  3      1,138   true
   4      1,122   true
   5      1,121   inverted
   6      1,122   true
@@ -155,10 +155,11 @@ C7. IR share
   the core to y = 126.64 um west of the notch wall (x = 123.66 um) and to
   69.74 um east of it, as the abstract's pin shapes give them. The chip
   connects to every strap. At the workload the block draws
-  71.3 mW, 102 mA on each rail, of which 16 memories draw 4.0 mA each (r09).
+  71.4 mW, 102 mA on each rail, of which 16 memories draw 4.0 mA each (r11).
   Fed over all its M9 straps, the block's own static drop is 1.30% on VDD
-  and 1.34% on VSS (r09), within its own bar of 2% (a goal of the sign-off
-  configuration), so the chip's grid may drop up to 1.0% of the supply to the
+  and 1.34% on VSS (r09, and r11 with the change of release 1.3), within its
+  own bar of 2% (a goal of the sign-off configuration), so the chip's grid
+  may drop up to 1.0% of the supply to the
   block's straps within the specification's 3% (1.66% on the figures of r09).
   The figures rest on the SRAMs' typical-only views and are estimates; the
   design plan, section Power grid, gives the path of the drop.

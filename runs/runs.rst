@@ -119,3 +119,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,752 placed, 26,532 die
      - ``r10_release_1_2.rst``
+   * - r11
+     - 3641477
+     - release 1.3 change on the rebuilt release 1.2 database (272 cells added, 57 removed, none moved); clean ``make signoff`` with ``--record`` for both configurations, PASS
+     - +56.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,784 final, 26,532 die
+     - ``r11_release_1_3_change.rst``

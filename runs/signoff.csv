@@ -17,3 +17,21 @@ bolster_pfl,setup_slack_ns,0.056566
 bolster_pfl,synth_cells,37917
 bolster_pfl,timed_endpoints,38996
 bolster_pfl,wire_length_um,268522
+bolster_pfl_eco1,bench_feedthrough_cycles,3
+bolster_pfl_eco1,bench_link_columns,2
+bolster_pfl_eco1,bench_region_interval_cycles,8
+bolster_pfl_eco1,bench_region_latency_cycles,47
+bolster_pfl_eco1,cell_area_um2,6784.39
+bolster_pfl_eco1,core_area_um2,25104.4
+bolster_pfl_eco1,die_area_um2,26532
+bolster_pfl_eco1,excepted_endpoints,504
+bolster_pfl_eco1,exceptions,10
+bolster_pfl_eco1,hold_slack_ns,0.007467
+bolster_pfl_eco1,max_delays_ns,1
+bolster_pfl_eco1,period_ns,1
+bolster_pfl_eco1,power_mw,71.3638
+bolster_pfl_eco1,region_throughput,16
+bolster_pfl_eco1,setup_slack_ns,0.056569
+bolster_pfl_eco1,synth_cells,38013
+bolster_pfl_eco1,timed_endpoints,39124
+bolster_pfl_eco1,wire_length_um,275733

@@ -9,40 +9,46 @@ candidates. It also carries the regionizer's 137-bit stream to the next slice
 in exactly 3 cycles. The block is built flat in ASAP7 at 1.0 GHz on an
 L-shaped outline with 16 SRAM macros.
 
-![routed layout](runs/r09_final.png)
+![routed layout](runs/r11_final.png)
 
-The picture is the routed layout of run r09, which the release run r10
-rebuilt (the notch at the northeast holds the neighbouring regionizer; pins
-on the edges, the SRAMs labelled; the supply straps are hidden).
+The picture is the routed layout of release 1.3 from run r11: the release 1.2
+layout with the change's 272 cells added (the notch at the northeast holds the
+neighbouring regionizer; pins on the edges, the SRAMs labelled; the supply
+straps are hidden).
 
 ## Targets and results
 
-The design is signed off: `make signoff` from a clean checkout gave SIGNOFF
-PASS and passed every own check in run r09 (commit 019c23f, which wrote
+The design is signed off as release 1.3: `make signoff` from a clean
+checkout rebuilt release 1.2, signed it off, applied the release 1.3 change
+to its database and signed the changed layout off, with SIGNOFF PASS for both
+configurations and every own check passing, in run r11 (which wrote
 `runs/signoff.csv`) and again under the sign-off command's release bars in
-run r10 (release 1.2 below). Figures that rest on the SRAMs' typical-only
-timing views are estimates.
+run r12 (release 1.3 below). The figures are those of the changed layout.
+Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +56.6 ps worst slack | r09 |
-| hold at FF and SS, both modes | no violation | +7.1 ps worst (shift, FF), +7.9 ps in `func` at FF | r09 |
-| port registers against the mean clock arrival | within 50 ps at every corner | 31.3 ps at SS, 20.7 ps at FF | r09 |
-| port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), 19.8 um of 24 on the notch floor, under 5 um elsewhere | r09 |
-| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r09, bench `workload` |
-| region latency, last input beat to last candidate | 64 cycles at most | 47 | r09, bench `workload` |
-| feedthrough, port to port | exactly 3 cycles | 3 | r09, bench `workload` |
-| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.30% VDD, 1.34% VSS | r09 |
-| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%) | r09 (`make grid-share`) |
-| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.3 mW in all | r09 |
+| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +56.6 ps worst slack | r11 |
+| hold at FF and SS, both modes | no violation | +7.5 ps worst (shift, FF), +7.6 ps in `func` at FF | r11 |
+| port registers against the mean clock arrival | within 50 ps at every corner | 31.4 ps at SS (sign-off's port skew) | r11 |
+| port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), under 5 um elsewhere but the notch floor | r11 |
+| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r11, bench `workload` |
+| region latency, last input beat to last candidate | 64 cycles at most | 47 | r11, bench `workload` |
+| feedthrough, port to port | exactly 3 cycles | 3 | r11, bench `workload` |
+| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.30% VDD, 1.34% VSS | r11 |
+| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%) | r09 (`make grid-share`); the change adds no supply shape |
+| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.4 mW in all | r11 |
 | utilization over the L | 48% at RTL freeze | 48.05% at freeze, 47.98% at the floorplan, ceiling 52% | r01, r05 |
-| SLVT share of cells | 25% at most | 0% | r09 (own check on the final netlist) |
-| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r09 |
-| cells | about 52,000 | 37,917 synthesized, 43,043 placed | r09 |
-| coverage, lines and branches | 90% | 100%, 100% | r09 |
-| mutants caught | 85%, 70% in control | 93.3%, 100% | r09 |
-| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r09 |
+| SLVT share of cells | 25% at most | 0% | r11 (own check on the final netlist) |
+| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r11 |
+| cells | about 52,000 | 38,013 synthesized, 43,258 in the final layout | r11 |
+| change: cells moved, added, removed, nets routed again | 0; at most 450, 135, 720 (1.5 times the review's estimate) | 0; 272, 57, 575 | r11 |
+| change: ports, pins, pin order, outline, placement, clock tree | as release 1.2 but for the listed exceptions | unchanged, 57 removed gates and 32 new flops excepted | r11 |
+| coverage, lines and branches | 90% | 100%, 100% | r11 |
+| mutants caught | 85%, 70% in control | 90.0%, 100% | r11 |
+| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r11 |
 | `ALIGN_ERRORS` saturation | holds at 0xFFFF | holds after 66,135 errors | own run, CI |
+| `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values, on both releases' RTL | own run, CI |
 
 RTL freeze: the RTL is frozen at commit e70f353, the last change that a
 report asked for. At its measured cell area (5,579 um2 of cells, 654 um2
@@ -64,10 +70,72 @@ commit that adds its documents. The repository keeps no tags.
 | 1.0 | 5bcf21e | a307058 | r06 |
 | 1.1 | ceb0d09 | 0998734 | r08 |
 | 1.2 | 91b06ca | the commits after it, which add only documents | r10 |
+| 1.3 | RELEASE13 | the commits after it, which add only documents | r12 |
 
 Release 1.0 stays buildable from its commit: `make final` of a fresh
 checkout of 5bcf21e rebuilt its GDS byte for byte (see the r08 record), and
 so did release 1.1 from a fresh checkout of ceb0d09 (see the r10 record).
+Release 1.2 is rebuilt byte for byte by every `make signoff` from release 1.3
+on, which holds its GDS to the digest of r09 and r10.
+
+## Release 1.3
+
+Release 1.3 adds a programmable minimum track pT for linking, as an
+engineering change on the release 1.2 database. The release 1.2 RTL,
+constraints and flow are unchanged and still build release 1.2 byte for
+byte; the change is the patches in `eco/` and a scripted stage on that
+database. Its figures come from run r11 and the release run r12
+(`runs/r11_release_1_3_change.rst`, `runs/r12_release_1_3.rst`); the design is
+in the design plan (section Release 1.3 change) and its review in the design
+review (DR-15 to DR-23).
+
+Changed:
+
+- `LINK_PT_MIN` at address 0x0006 (RW, reset 0, [15:0]): a track whose pT is
+  below it has no links, adds nothing to any cluster's sum or count, and gets
+  `calo_energy` 0, but still gives its charged candidate. A region takes the
+  value written at `F + 10` or earlier. `ID` reads 0x50460202 (version 2).
+  At the reset value every output is release 1.2's, `ID` aside.
+- The minimum is applied at the track return station, where both banks' pT
+  are compared before the bank select; a copy on the station's clock gate
+  keeps the region's value for beats 1 to 7, and the register takes the
+  control port's read data gate. 32 new scan flops, stitched as two runs of
+  16 into chains 0 and 3 (1,137 and 1,138 flops; an even run keeps their
+  polarity).
+- `make eco1-final` applies `eco/rtl.patch` and `eco/tests.patch` to a copy
+  under `build/eco1/`, synthesizes it with the release's script, finds the
+  changed registers by simulating both synthesized netlists
+  (`scripts/eco_cones.py`), and brings their cones into the release 1.2 final
+  database with every cell of the start locked (`flow/eco_change.tcl`); the
+  release's finishing script then fills it and writes the GDS.
+  `make eco1-eqcheck` proves the final netlist equal to the patched RTL.
+- `signoff/bolster_pfl_eco1.toml` signs the change off: the locked limits,
+  both modes, the patched design, the 2% drop goal, a `[frozen]` table
+  against the rebuilt release 1.2 layout and goals on the frozen figures.
+- The patched bench runs a generated `link_pt_min` case after `config_race`;
+  `make regions-wrap` counts `REGIONS` across bit 29 and the wrap from
+  deposited values on both releases' RTL. CI signs off the change's sources.
+- `make signoff` builds and signs off both releases and writes the hand-off
+  views from the changed layout; the LEF's pin table is unchanged.
+
+Closed in this release:
+
+- The `ctl_rdata[29]` survivor is caught by the wrap bench (and its bit-29
+  mutant must fail it in CI), and the wrap of `REGIONS` is tested.
+
+Open, none of them a missed target, so there is no `signoff/pending`:
+
+- The sign-off command's mutant check cannot take the wrap bench (its mutated
+  design has no hierarchy to deposit into), so `ctl_rdata[29]` still counts
+  as a survivor there, with the track link address bit and the copy select's
+  reset term, whose only effect is a known copy after reset.
+- The changed registers are found by simulation, not proof; the proof is that
+  of the whole final netlist against the patched RTL.
+- Wire length rose by 2.7% (268,522 to 275,733 um): 5,299 um lie in the 272
+  new nets, most in the minimum's 16 bits from the control port to the
+  station and in the select and compare nets of 55 to 75 um, and 2,137 um
+  more on the 291 existing nets that gained or lost a pin.
+- Everything left open by releases 1.2 and 1.1 below stays open.
 
 ## Release 1.2
 
