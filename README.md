@@ -274,8 +274,9 @@ Open, none of them a missed target, so there is no `signoff/pending`:
 | `tests/cases/` | generated bench cases and bad inputs for the project's own checks |
 | `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
 | `flow/` | the frozen outline, macro slots and pins, and the floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing, hand-off and chip-trial stages |
-| `scripts/` | the project's own checks (Vt mix, floorplan and port registers, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record) and the supply grid's records (drop by parts with drop maps, tracks under the grid) |
-| `signoff/` | the sign-off configuration and the locked limits (a pending list stands here while a target is missed) |
+| `scripts/` | the project's own checks (Vt mix, floorplan and port registers, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record), the supply grid's records (drop by parts with drop maps, tracks under the grid) and the netlist comparison of an engineering change |
+| `eco/` | the release 1.3 change: the patches of the RTL and of the model, bench and cases, its make stages and its bus plan entries |
+| `signoff/` | the sign-off configurations of release 1.2 and of the release 1.3 change, and the locked limits (a pending list stands here while a target is missed) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | the runs table and a record of each run that decided something |
 
@@ -286,21 +287,29 @@ runs the sign-off command on the sources (lock, design, bench, coverage and
 mutants), the four-state reset run, the `ALIGN_ERRORS` saturation run and its
 bad case, the flow through global placement at the frozen outline with the
 equivalence proof, the early sign-off check and the floorplan check, the scan
-flush on the placed netlist, and each own check against its bad inputs. It
-takes about six minutes. `.ci/run` installs what it needs, among it the
+flush on the placed netlist, and each own check against its bad inputs, then
+applies the release 1.3 patches to a copy and runs the sign-off command on the
+change's sources (lock, design, bench), a copy of the sources that the patches
+must refuse, and the `REGIONS` wrap bench with its bad case. It takes about
+seven minutes. `.ci/run` installs what it needs, among it the
 distribution's numpy and scipy, with which the grid's drop analysis solves
 its network.
 
-`make signoff` rebuilds every stage from the RTL to the GDS and the hand-off
-views (`build/handoff/`), with the chip-level trial of the abstract, runs the
-whole sign-off command and then the project's own steps on the final layout:
+`make signoff` rebuilds release 1.2 from the RTL to the GDS, holds the GDS to
+its digest and runs the whole sign-off command on it. It then applies the
+release 1.3 change to that database (`make eco1-final`), proves its netlist
+equal to the patched RTL (`make eco1-eqcheck`), runs the `REGIONS` wrap bench,
+writes the hand-off views (`build/handoff/`) from the changed layout with the
+chip-level trial of the abstract, and runs the whole sign-off command on the
+change's configuration and then the project's own steps on the changed
+layout:
 the worst-path record, the four-state reset run, the scan flush, the clock
 tree, the bus plan against its hand-written plan, the count of hold cells on
 the inputs, the Vt mix, the floorplan check on the placed and the final
 layout, the hand-off and chip-trial checks against their bad inputs, the
 grid's drop by parts (`make ir-parts`, on the sign-off run's power) and the
-tracks under the grid (`make grid-share`). It takes about half an hour, most
-of it in the sign-off command.
+tracks under the grid (`make grid-share`). It takes about 45 minutes, most
+of it in the two runs of the sign-off command.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs the design off. The synthesis, layout, simulation and
