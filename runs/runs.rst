@@ -129,3 +129,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,784 final, 26,532 die
      - ``r11_release_1_3_change.rst``
+   * - r12
+     - b695c5d
+     - release 1.3, clean ``make signoff`` with ``--release``, PASS for release 1.2 and the change
+     - +56.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,784 final, 26,532 die
+     - ``r12_release_1_3.rst``
