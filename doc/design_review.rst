@@ -178,11 +178,11 @@ Release 1.3 change
 
 The outline of the release 1.3 change (a programmable minimum track pT for
 linking, brought into the release 1.2 layout as an engineering change) was
-reviewed from the requirements, the plan and the outline alone, by a
-reviewer with no part in it. The rows below are its findings with their
-failing cases, and two found by our own runs while the change was built
-(DR-22, DR-23). The last column names the testbench run, the flow step or
-the sign-off check that covers each.
+reviewed apart from its design, from the requirements, the plan and the
+outline alone, by working concrete cases through it. The rows below are the
+review's findings with their failing cases, and two found by our own runs
+while the change was built (DR-22, DR-23). The last column names the
+testbench run, the flow step or the sign-off check that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ the sign-off check that covers each.
      - high
      - The new register hangs on the control port's read data gate, whose
        leaves drive the ``ctl_rdata`` registers, and the change locks every
-       cell, so nothing balances the new clock sinks. The reviewer asked
+       cell, so nothing balances the new clock sinks. The review asked
        for a gate of the register map or a new one.
      - The register map has no clock gate (its registers load by enable on
        the ungated clock), and the read data gate opens at every write and
