@@ -112,8 +112,8 @@ planted in a copy of the patched RTL (``>`` for ``>=``, the minimum taken at
 beat 1, no copy, reset value 1, bits [31:16] not zero, a decode of address
 bits [2:0] only, no reset, write bit 0 dropped, the old ``ID``, a 15-bit
 compare) each made the run fail. On the patched RTL the sign-off command's
-coverage check gave 100% of lines (388) and branches (121), and its mutant
-check 27 of 30 and 20 of 20 in control logic. The survivors are the two of
+coverage check gave 100% of lines (394) and branches (121) in runs r11 and
+r12, and its mutant check 27 of 30 and 20 of 20 in control logic. The survivors are the two of
 release 1.2 named below, and the reset term of the copy's select, which only
 makes the copy known after reset: the copy is loaded at every region's beat
 0 before it is used, so no output depends on it, which the mutant check could
