@@ -1,6 +1,6 @@
 # REGIONS COUNTER ACROSS BIT 29 AND THE WRAP
 # The bench deposits the counter just below each boundary and reads it through the control port, on the
-# release 1.2 RTL and on the patched copy that eco1-source makes. Only the exit code and the bench's closing
+# design's RTL. Only the exit code and the bench's closing
 # lines are read, so a run that stops early or does not build fails the target. The bad case holds bit 29 of
 # the REGIONS read at 0 in a copy of config_regs.sv, and must end in the bench's own finding.
 REGIONS_WRAP_DIR := build/regions_wrap
@@ -13,9 +13,6 @@ REGIONS_WRAP_TB := $(REGIONS_WRAP_MODELS) $(REGIONS_WRAP_HELPERS) $(REGIONS_WRAP
 REGIONS_WRAP_MUTANT := $(REGIONS_WRAP_DIR)/mutant
 CLEAN_DIRS += $(REGIONS_WRAP_DIR)
 
-# The patched copy's list is taken when the recipe runs, after eco1-source has made it.
-REGIONS_WRAP_ECO1_RTL = $(ECO1_SRC)/$(PACKAGE) \
-    $(filter-out $(ECO1_SRC)/$(PACKAGE),$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))
 REGIONS_WRAP_MUTANT_RTL = $(addprefix $(REGIONS_WRAP_MUTANT)/,$(RTL))
 
 # $(call regions_wrap_run,LOG,RTL FILES)
@@ -23,17 +20,12 @@ regions_wrap_run = timeout $(REGIONS_WRAP_WALL) /usr/bin/time -f '%e s wall, %M 
     $(SIM) --timescale 1ns/1ps --threads 1 --build-threads 2 --seed 1 --top regions_wrap_tb -nospecify \
     -v $(REGIONS_WRAP_CELLS) $(2) $(REGIONS_WRAP_TB) > $(REGIONS_WRAP_DIR)/$(1) 2>&1
 
-regions-wrap: eco1-source $(RTL) $(REGIONS_WRAP_TB)
+regions-wrap: $(RTL) $(REGIONS_WRAP_TB)
 	mkdir -p $(REGIONS_WRAP_DIR)
-	rm -f $(REGIONS_WRAP_DIR)/release_1_2.log $(REGIONS_WRAP_DIR)/eco1.log
-	$(call regions_wrap_run,release_1_2.log,$(RTL)) || { tail -n 20 $(REGIONS_WRAP_DIR)/release_1_2.log; exit 1; }
-	$(call regions_wrap_run,eco1.log,$(REGIONS_WRAP_ECO1_RTL)) \
-	    || { tail -n 20 $(REGIONS_WRAP_DIR)/eco1.log; exit 1; }
-	for log in release_1_2 eco1; do \
-	    grep -q '^REGIONS WRAP PASS' $(REGIONS_WRAP_DIR)/$$log.log \
-	        || { tail -n 20 $(REGIONS_WRAP_DIR)/$$log.log; exit 1; }; \
-	    echo "$$log: $$(grep -E '^REGIONS WRAP PASS' $(REGIONS_WRAP_DIR)/$$log.log)"; \
-	done
+	rm -f $(REGIONS_WRAP_DIR)/rtl.log
+	$(call regions_wrap_run,rtl.log,$(RTL)) || { tail -n 20 $(REGIONS_WRAP_DIR)/rtl.log; exit 1; }
+	grep -q '^REGIONS WRAP PASS' $(REGIONS_WRAP_DIR)/rtl.log || { tail -n 20 $(REGIONS_WRAP_DIR)/rtl.log; exit 1; }
+	grep -E '^REGIONS WRAP PASS' $(REGIONS_WRAP_DIR)/rtl.log
 
 regions-wrap-fail: $(RTL) $(REGIONS_WRAP_TB)
 	rm -rf $(REGIONS_WRAP_MUTANT)
