@@ -27,7 +27,6 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/chip_trial.mk
 include scripts/own_checks.mk
-include eco/eco.mk
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -108,36 +107,20 @@ own-checks-fail:
 	$(MAKE) grid-checks-fail
 
 # WHOLE SIGN-OFF
-# Rebuilds release 1.2 to GDS, holds it to the digest of its release and signs it off, then applies the
-# release 1.3 change to its database and signs the changed layout off with the project's own checks. The
-# hand-off views come from the changed layout. Each step runs even when an earlier one failed, and the
-# target fails at the end.
+# Rebuilds every stage to GDS and the hand-off views, then runs the sign-off command and the project's own
+# checks on the final layout. Each step runs even when an earlier one failed, and the target fails at the end.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_STEPS := whole-signoff worst-paths reset-x scan-flush-final clock-tree bus-plan hold-count vt-mix-final \
-    floorplan-check-final handoff-checks-fail chip-trial-checks-fail ir-parts grid-share
-
-# GDS digest of release 1.2 (runs r09 and r10)
-RELEASE_1_2_GDS_SHA256 := 5e8dd27ec1e70cfe456a229a1751d62ac8ccf194d934136209eb6d8f8d47ad32
-
-release-1-2-gds:
-	echo "$(RELEASE_1_2_GDS_SHA256)  $(FINAL_GDS)" | sha256sum --check --strict
+    floorplan-check floorplan-check-final handoff-checks-fail chip-trial-checks-fail ir-parts grid-share \
+    regions-wrap
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
-	failed=""; \
-	$(MAKE) release-1-2-gds || failed="$$failed release-1-2-gds"; \
-	$(MAKE) whole-signoff || failed="$$failed whole-signoff-1.2"; \
-	$(MAKE) eco1-final && $(MAKE) handoff $(ECO1_VIEW) || { echo "signoff: the change did not build"; exit 1; }; \
-	for step in eco1-eqcheck regions-wrap; do $(MAKE) $$step || failed="$$failed $$step"; done; \
-	$(MAKE) eco1-steps || failed="$$failed eco1-steps"; \
+	$(MAKE) handoff
+	failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	    if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all steps passed"
-
-# The steps of the whole sign-off on the changed layout, each run even when an earlier one failed
-eco1-steps:
-	failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step $(ECO1_VIEW) || failed="$$failed $$step"; done; \
-	    if [ -n "$$failed" ]; then echo "eco1-steps: failed:$$failed"; exit 1; fi; echo "eco1-steps: all passed"
 
 SIGNOFF_FLAGS ?=
 
@@ -160,11 +143,9 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) scan-flush
 	$(MAKE) own-checks-fail
-	$(MAKE) eco1-source-signoff
-	$(MAKE) eco1-source-fails
 	$(MAKE) regions-wrap
 	$(MAKE) regions-wrap-fail
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
-.PHONY: synth early ci-flow clean model-check source-signoff own-checks-fail ci signoff whole-signoff release-1-2-gds eco1-steps \
+.PHONY: synth early ci-flow clean model-check source-signoff own-checks-fail ci signoff whole-signoff \
     scan-flush-final vt-mix-final

@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=empty_slots",
       "+test=neighbours",
-      "+test=config_race",
+      "+test=config_race +then=link_pt_min",
       "+test=align",
       "+test=control",
       "+test=reset",

@@ -793,6 +793,182 @@ def boundary():
     return case
 
 
+# LINK_PT_MIN (release 1.3)
+PT_MIN_VALUES = [1, 2, 3, 0x0080, 0x0100, 0x7FFF, 0x8000, 0x5555, 0xAAAA, 0x1234, 0xEDCB, 0x0F0F, 0xF0F0,
+                 0xFFFE, 0xFFFF]
+PT_MIN_PATTERNS = [0x5555, 0x3333, 0x0F0F, 0x00FF]
+PT_MIN_RACE = (1000, 3000)
+
+
+def one_to_one_region(rng, pts):
+    """Track i sits on cluster i alone, so its own link shows in its calo_energy and cluster i's link_count."""
+    tracks, clusters = [], []
+    for i, pt in enumerate(pts):
+        eta, phi = rng.randint(-400, 400), 64 * i + rng.randint(0, 8)
+        clusters.append(Cluster(1, min(65535, pt + rng.randint(17, 4000)), eta, phi, rng.getrandbits(9)))
+        tracks.append(Track(1, pt, eta + rng.randint(-20, 20), wrap_phi(phi + rng.randint(-20, 20)),
+                            rng.getrandbits(10), rng.getrandbits(17)))
+    return tracks, clusters
+
+
+def race_region(rng):
+    """Every pair linked at the largest radius, with most pt between the two race values."""
+    low, high = PT_MIN_RACE
+    tracks, clusters = random_region(rng, valid_tracks=1.0)
+    edges = [low - 1, low, high - 1, high]
+    tracks = [Track(1, edges[i] if i < 4 else rng.randint(low, high - 1), t.eta, t.phi, t.z0, t.qual)
+              for i, t in enumerate(tracks)]
+    rng.shuffle(tracks)
+    return tracks, clusters
+
+
+def link_pt_min_run():
+    case = Case("link_pt_min", 21, phase=3)
+    rng = case.rng
+    edge = case.control_free
+
+    def next_access(write, addr, wdata=0):
+        nonlocal edge
+        case.access(edge, write, addr, wdata)
+        edge += CONTROL_SPACING + rng.randint(0, 2)
+
+    def minimum_before(n, value):
+        """Performed at F - 4 of slot n, after the F + 10 of a region two slots earlier."""
+        case.access(case.slot(n) - 4 - m.ACCESS_DELAY, 1, m.ADDR_LINK_PT_MIN, value)
+
+    # reset value, read-back, unused bits and every address bit above the map
+    next_access(0, m.ADDR_ID)
+    next_access(0, m.ADDR_LINK_PT_MIN)
+    for pattern in [0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A, 0xFFFF0000] + [1 << b for b in range(16)]:
+        next_access(1, m.ADDR_LINK_PT_MIN, pattern)
+        next_access(0, m.ADDR_LINK_PT_MIN)
+    for addr, value in ((m.ADDR_RADIUS2, 0x1FFFFF), (m.ADDR_RESOLUTION, 0xFFFF), (m.ADDR_REGIONS, 0xFFFFFFFF),
+                        (0x0007, 0xFFFFFFFF)):
+        next_access(1, addr, value)
+        next_access(0, m.ADDR_LINK_PT_MIN)
+    next_access(1, m.ADDR_LINK_PT_MIN, 0x0000C3A5)
+    for addr in (m.ADDR_RADIUS2, m.ADDR_RESOLUTION, m.ADDR_REGIONS, 0x0007):
+        next_access(0, addr)
+    for bit in range(3, 16):
+        next_access(0, m.ADDR_LINK_PT_MIN | (1 << bit))
+        next_access(1, m.ADDR_LINK_PT_MIN | (1 << bit), rng.getrandbits(32))
+        next_access(0, m.ADDR_LINK_PT_MIN)
+    next_access(1, m.ADDR_RADIUS2, m.RADIUS2_RESET)
+    next_access(1, m.ADDR_RESOLUTION, m.RESOLUTION_RESET)
+
+    # pt equal to the minimum links and one less does not, at every track position: M - 1 in the
+    # pattern's tracks of one region and in the other tracks of the next
+    case.restart(edge + 40)
+    intended = {}
+    n = 0
+    for g, minimum in enumerate(PT_MIN_VALUES):
+        minimum_before(n, minimum)
+        pattern = PT_MIN_PATTERNS[g % len(PT_MIN_PATTERNS)] << g % 3 & 0xFFFF
+        for below in (pattern, ~pattern & 0xFFFF):
+            pts = [minimum - (below >> i & 1) for i in range(16)]
+            intended[case.region(n, *one_to_one_region(rng, pts))] = [int(not below >> i & 1) for i in range(16)]
+            n += 1
+        n += 1
+
+    # with the minimum back at 0 a track of pt 0 links as well
+    minimum_before(n, 0)
+    intended[case.region(n, *one_to_one_region(rng, [0, 1] * 8))] = [1] * 16
+    n += 4
+
+    # a minimum above every pt at the largest radius, then one above the largest pt of a region: no links
+    case.access(case.slot(n) - 12 - m.ACCESS_DELAY, 1, m.ADDR_RADIUS2, 0x1FFFFF)
+    minimum_before(n, 0xFFFF)
+    for _ in range(6):
+        tracks, clusters = random_region(rng)
+        tracks = [Track(t.valid, min(t.pt, 0xFFFE), t.eta, t.phi, t.z0, t.qual) for t in tracks]
+        intended[case.region(n, tracks, clusters)] = [0] * 16
+        n += 1
+    n += 1
+    tracks, clusters = random_region(rng)
+    minimum_before(n, max(t.pt for t in tracks if t.valid) + 1)
+    intended[case.region(n, tracks, clusters)] = [0] * 16
+    n += 2
+
+    # writes performed at every offset from F + 2 to F + 19, then at F + 10 and F + 11 in both directions
+    minimum_before(n, PT_MIN_RACE[0])
+    n += 1
+    race = {}
+    for i, offset in enumerate(list(range(2, 20)) + [10, 11, 11, 10]):
+        value = PT_MIN_RACE[(i + 1) % 2]
+        case.access(case.slot(n) + offset - m.ACCESS_DELAY, 1, m.ADDR_LINK_PT_MIN, value)
+        race[case.slot(n)] = (offset, value)
+        for _ in range(4):
+            case.region(n, *race_region(rng))
+            n += 1
+    n += 3
+
+    # random regions with the minimum taken from one of their own tracks every second region
+    case.access(case.slot(n) - 4 - m.ACCESS_DELAY, 1, m.ADDR_RADIUS2, m.RADIUS2_RESET)
+    for k in range(24):
+        tracks, clusters = random_region(rng, spread=12)
+        if k % 2 == 0:
+            pick = rng.choice([t.pt for t in tracks if t.valid] + [0])
+            case.access(case.slot(n) + m.LINK_PT_MIN_EDGE - m.ACCESS_DELAY, 1, m.ADDR_LINK_PT_MIN, pick)
+        case.region(n, tracks, clusters)
+        n += 1
+    n += 1
+
+    # a reset while a region links returns LINK_PT_MIN to 0, and a read that waits through it is performed at
+    # k + 4, the first edge out of reset
+    minimum_before(n, 0x2000)
+    for _ in range(4):
+        case.region(n, *one_to_one_region(rng, [rng.randint(0x0800, 0x1FFF) for _ in range(16)]))
+        n += 1
+    low = case.slot(n - 1) + 14 - m.RESET_ENTRY
+    high = low + 6
+    case.reset(low, high)
+    case.control_free = high
+    case.access(high, 0, m.ADDR_LINK_PT_MIN)
+    case.restart(high + m.RESET_EXIT)
+    case.tag = rng.getrandbits(8)
+    n = 0
+    for _ in range(3):
+        pts = [rng.randint(0x0800, 0x1FFF) for _ in range(16)]
+        intended[case.region(n, *one_to_one_region(rng, pts))] = [1] * 16
+        n += 1
+
+    # a write that waits through a reset is performed at k + 4 and applies to the region sampled there
+    n += 10
+    minimum_before(n, 0x0100)
+    for _ in range(3):
+        case.region(n, *one_to_one_region(rng, [rng.randint(0x0080, 0x01FF) for _ in range(16)]))
+        n += 1
+    low = case.slot(n - 1) + 20
+    high = low + 5
+    case.reset(low, high)
+    case.control_free = high - 1
+    case.access(high - 1, 1, m.ADDR_LINK_PT_MIN, 0x0200)
+    case.restart(high + m.RESET_EXIT)
+    case.tag = rng.getrandbits(8)
+    intended[case.region(0, *one_to_one_region(rng, [0x01FF, 0x0200] * 8))] = [0, 1] * 8
+    case.access(case.slot(0) + 30, 0, m.ADDR_LINK_PT_MIN)
+    case.access(case.slot(0) + 70, 0, m.ADDR_ID)
+
+    # every region must link as intended, and each race write must land where the interface note says
+    result = case.finish()
+    used = {start: region for start, _, _, _, region in result.regions}
+    assert set(intended) <= set(used)
+    for start, rows in intended.items():
+        region = used[start]
+        linked = [int(any(row)) for row in region.links]
+        assert linked == rows, f"region at {start} links {linked}, intended {rows}"
+        if not any(rows):
+            clusters = m.unpack_cluster_beats([case.schedule.clu[start + b].data for b in range(8)])
+            assert not any(region.calo)
+            assert region.neutral == [int(c.valid == 1 and c.energy > m.RESOLUTION_RESET) for c in clusters]
+    for first, (offset, value) in race.items():
+        for k in range(4):
+            start = first + m.SLOT * k
+            assert (used[start].link_pt_min == value) == (offset <= m.SLOT * k + m.LINK_PT_MIN_EDGE), \
+                f"write at F + {offset} seen by the region at F + {m.SLOT * k}"
+    return case
+
+
 RUNS = {
     "workload": workload,
     "empty_slots": empty_slots,
@@ -806,6 +982,7 @@ RUNS = {
     "mixed_1": lambda: mixed(1),
     "mixed_2": lambda: mixed(2),
     "boundary": boundary,
+    "link_pt_min": link_pt_min_run,
 }
 
 

@@ -4,7 +4,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from pfl_model import (Cluster, Schedule, Track, distance2, link_region, pack_charged, pack_neutral,
-                       simulate, ADDR_ALIGN_ERRORS, ADDR_REGIONS, MODE_MASK, MODE_RANGE)
+                       simulate, ADDR_ALIGN_ERRORS, ADDR_ID, ADDR_LINK_PT_MIN, ADDR_REGIONS, MODE_MASK, MODE_RANGE)
 
 NULL_TRACK = Track()
 NULL_CLUSTER = Cluster()
@@ -154,6 +154,47 @@ def test_reset_drops_region():
     result = simulate(s)
     assert [o.edge - 10 for o in result.outputs][:4] == [46, 47, 48, 49]
     assert result.outputs[4].edge == 10 + 67 + 46
+
+
+def test_link_pt_min_threshold():
+    tracks, clusters = padded([Track(1, 100, 0, 0, 7), Track(1, 99, 0, 1, 8), Track(1, 300, 0, 2, 9)],
+                              [Cluster(1, 1000, 0, 0, 5)])
+    result = link_region(tracks, clusters, 0x400, 16, 100)
+    assert [row[0] for row in result.links[:3]] == [1, 0, 1]
+    assert result.sums[0] == 400 and result.counts[0] == 2
+    assert result.accs[1] == 0 and result.calo[1] == 0
+    assert result.beats[0][0] == 0b0111
+    assert result.beats[0][1] >> 64 & (1 << 64) - 1 == pack_charged(tracks[1], 0)
+    assert result.beats[0][1] >> 128 & 7 == 2
+
+    everyone = link_region(tracks, clusters, 0x400, 16)
+    assert everyone.beats == link_region(tracks, clusters, 0x400, 16, 0).beats
+    assert everyone.counts[0] == 3
+    assert link_region(tracks, clusters, 0x400, 16, 301).sums[0] == 0
+
+
+def test_link_pt_min_register():
+    s = Schedule(end=400)
+    s.rst.append((6, 1))
+    tracks, clusters = padded([Track(1, 20, 0, 0), Track(1, 40, 0, 0)], [Cluster(1, 500, 0, 0)])
+    start = 12
+    for region in range(3):
+        s.pair(start + 8 * region, region, tracks, clusters)
+    s.access(start + 10 - 2, 1, ADDR_LINK_PT_MIN, 0xFFFF0021)            # performed at F + 10
+    s.access(start + 8 + 11 - 2, 1, ADDR_LINK_PT_MIN, 0x00000029)        # performed at F + 11 of the next
+    s.access(200, 0, ADDR_LINK_PT_MIN)
+    s.access(210, 0, ADDR_ID)
+    result = simulate(s)
+    assert [region.link_pt_min for *_, region in result.regions] == [0x21, 0x21, 0x29]
+    assert [region.counts[0] for *_, region in result.regions] == [1, 1, 0]
+    assert (s.ctl[2].mode, s.ctl[2].lo) == (MODE_MASK, 0x29)
+    assert s.ctl[3].lo == 0x50460202
+
+    s.reset(300, 306)
+    s.access(320, 0, ADDR_LINK_PT_MIN)
+    s.end = 500
+    simulate(s)
+    assert s.ctl[-1].lo == 0
 
 
 def run_all():

@@ -56,6 +56,8 @@ module bolster_pfl
   logic        region_accepted;
   logic        align_error;
   logic [20:0] radius2;
+  logic [15:0] link_pt_min;
+  logic        access_clk;
   logic [15:0] resolution;
 
   control_port control_port (
@@ -72,12 +74,14 @@ module bolster_pfl
     .reg_read  (reg_read),
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
-    .reg_rdata (reg_rdata)
+    .reg_rdata (reg_rdata),
+    .access_clk(access_clk)
   );
 
   config_regs config_regs (
     .clk             (clk),
     .rst             (rst[RESET_CONTROL]),
+    .access_clk      (access_clk),
     .reg_write       (reg_write),
     .reg_read        (reg_read),
     .reg_addr        (reg_addr),
@@ -86,7 +90,8 @@ module bolster_pfl
     .align_error     (align_error),
     .region_accepted (region_accepted),
     .radius2         (radius2),
-    .resolution      (resolution)
+    .resolution      (resolution),
+    .link_pt_min     (link_pt_min)
   );
 
   // FEEDTHROUGH
@@ -249,6 +254,7 @@ module bolster_pfl
     .load_beat                (load_beat),
     .load_bank                (load_bank),
     .link_track_data          (link_track_data),
+    .link_pt_min              (link_pt_min),
     .station_valid            (station_valid),
     .station_beat             (station_beat),
     .station_track            (station_track),

@@ -4,6 +4,7 @@ module config_regs
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        access_clk,
   input  logic        reg_write,
   input  logic        reg_read,
   input  logic [15:0] reg_addr,
@@ -12,7 +13,8 @@ module config_regs
   input  logic        align_error,
   input  logic        region_accepted,
   output logic [20:0] radius2,
-  output logic [15:0] resolution
+  output logic [15:0] resolution,
+  output logic [15:0] link_pt_min
 );
 
   localparam logic [15:0] ID_ADDRESS = 16'h0000;
@@ -21,8 +23,9 @@ module config_regs
   localparam logic [15:0] STATUS_ADDRESS = 16'h0003;
   localparam logic [15:0] ALIGN_ERRORS_ADDRESS = 16'h0004;
   localparam logic [15:0] REGIONS_ADDRESS = 16'h0005;
+  localparam logic [15:0] LINK_PT_MIN_ADDRESS = 16'h0006;
 
-  localparam logic [31:0] IDENTITY = {16'h5046, 8'h01, 8'(LINK_COLUMNS)};
+  localparam logic [31:0] IDENTITY = {16'h5046, 8'h02, 8'(LINK_COLUMNS)};
 
   logic        align_error_seen;
   logic        reset_seen;
@@ -57,6 +60,16 @@ module config_regs
     end
   end
 
+  // MINIMUM TRACK PT FOR LINKING
+  // It changes only with a write or a reset, and the control port's read data gate opens at both, so it
+  // takes that gated clock.
+  always_ff @(posedge access_clk) begin
+    if (rst)
+      link_pt_min <= '0;
+    else if (reg_write && reg_addr == LINK_PT_MIN_ADDRESS)
+      link_pt_min <= reg_wdata[15:0];
+  end
+
   // READ
   always_comb begin
     reg_rdata = '0;
@@ -68,6 +81,7 @@ module config_regs
         STATUS_ADDRESS:       reg_rdata = {30'd0, reset_seen, align_error_seen};
         ALIGN_ERRORS_ADDRESS: reg_rdata = {16'd0, align_errors};
         REGIONS_ADDRESS:      reg_rdata = regions;
+        LINK_PT_MIN_ADDRESS:  reg_rdata = {16'd0, link_pt_min};
         default:              reg_rdata = '0;
       endcase
     end

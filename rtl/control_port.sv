@@ -13,7 +13,8 @@ module control_port (
   output logic        reg_read,
   output logic [15:0] reg_addr,
   output logic [31:0] reg_wdata,
-  input  logic [31:0] reg_rdata
+  input  logic [31:0] reg_rdata,
+  output logic        access_clk
 );
 
   logic request;
@@ -56,6 +57,9 @@ module control_port (
     .scan_en,
     .gated_clk(data_clk)
   );
+
+  // The gate opens at every access and in reset, so the register map's writable registers may share it.
+  assign access_clk = data_clk;
 
   always_ff @(posedge data_clk) begin
     if (reg_read)

@@ -40,6 +40,7 @@ module region_sequencer
   output logic [2:0]                      load_beat,
   output logic                            load_bank,
   input  logic [BANKS-1:0][LANES-1:0][TRACK_BITS-1:0] link_track_data,
+  input  logic [15:0]                     link_pt_min,
 
   // track station
   output logic                    station_valid,
@@ -225,6 +226,36 @@ module region_sequencer
     .gated_clk (station_clk)
   );
 
+  // MINIMUM PT FOR LINKING
+  // A track below the minimum enters the tiles as a null track, so it has no links. A region takes the
+  // minimum once, at the edge at which the station takes its beat 0, and keeps a copy for beats 1 to 7.
+  logic        pt_min_first;
+  logic [15:0] pt_min_copy;
+  logic [15:0] pt_min;
+
+  assign pt_min_first = load_beat == 3'd0 || rst;
+  assign pt_min = pt_min_first ? link_pt_min : pt_min_copy;
+
+  always_ff @(posedge station_clk) begin
+    if (pt_min_first)
+      pt_min_copy <= link_pt_min;
+  end
+
+  // Both banks are compared before the bank select, which arrives late.
+  logic [BANKS-1:0][LANES-1:0] pt_enough;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        /* verilator lint_off UNUSEDSIGNAL */
+        track_record_t record;
+        /* verilator lint_on UNUSEDSIGNAL */
+        record = track_record_t'(link_track_data[bank][lane]);
+        pt_enough[bank][lane] = record.pt >= pt_min;
+      end
+    end
+  end
+
   always_ff @(posedge station_clk) begin
     station_beat <= load_beat;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -232,7 +263,8 @@ module region_sequencer
       track_record_t record;
       /* verilator lint_on UNUSEDSIGNAL */
       record = track_record_t'(link_track_data[load_bank][lane]);
-      station_track[lane] <= '{valid: record.valid, pt: record.pt, eta: record.eta, phi: record.phi};
+      station_track[lane] <= '{valid: record.valid && pt_enough[load_bank][lane], pt: record.pt, eta: record.eta,
+                               phi: record.phi};
     end
   end
 

@@ -16,12 +16,13 @@ module bolster_pfl_tb;
   localparam int FT_SLOTS = 4096;
   localparam int HUB_EDGES = 9000;
   localparam int MAX_REPORTS = 40;
-  localparam logic [31:0] ID_VALUE = 32'h50460102;
+  localparam logic [31:0] ID_VALUE = 32'h50460202;
 
   real   period_ns;
   string test_name;
   int    seed;
   string case_name;
+  string then_name;
 
   // PORTS
   logic         clk;
@@ -166,36 +167,75 @@ module bolster_pfl_tb;
     return int'(word[287:264]);
   endfunction
 
+  // The cases lie beside the bench's own folder, so that a patched copy of the sources reads its own cases.
+  function automatic string case_path(string name, string side);
+    string path = `__FILE__;
+    int    cut = 0;
+    int    slashes = 0;
+    for (int i = path.len() - 1; i >= 0 && slashes < 2; i--)
+      if (path[i] == "/") begin
+        slashes++;
+        cut = i;
+      end
+    return $sformatf("%stests/cases/%s_%s.hex", slashes == 2 ? path.substr(0, cut) : "", name, side);
+  endfunction
+
+  // A case named by +then follows the first one after a reset of 7 edges, as at power-up, with its edges
+  // moved on by the first case's end edge.
   function automatic void load_cases();
-    int previous = 0;
+    string names [$];
+    int    in_from = 0;
+    int    out_from = 0;
+    int    offset = 0;
+    names.push_back(case_name);
+    if (then_name != "")
+      names.push_back(then_name);
     end_edge = -1;
     file_requests = 0;
-    $readmemh($sformatf("tests/cases/%s_in.hex", case_name), stimulus);
-    $readmemh($sformatf("tests/cases/%s_out.hex", case_name), expected);
-    for (int i = 0; i < WORDS && end_edge < 0; i++) begin
-      if (edge_of(stimulus[i]) < previous)
-        break;
-      previous = edge_of(stimulus[i]);
-      if (int'(stimulus[i][263:260]) == KIND_CONTROL)
-        file_requests++;
-      if (int'(stimulus[i][263:260]) == KIND_END)
-        end_edge = previous;
-    end
-    previous = 0;
-    for (int i = 0; i < WORDS; i++) begin
-      if (edge_of(expected[i]) == END_EDGE)
-        break;
-      if (edge_of(expected[i]) <= previous || i == WORDS - 1) begin
-        end_edge = -1;
-        break;
+    foreach (names[k]) begin
+      int previous = offset;
+      int part_end = -1;
+      if (k > 0) begin
+        stimulus[in_from] = {24'(offset + 1), 4'(KIND_RESET), 260'h0};
+        in_from++;
       end
-      previous = edge_of(expected[i]);
+      // A word of ones is no record, so it stays where a file is missing.
+      stimulus[in_from] = '1;
+      $readmemh(case_path(names[k], "in"), stimulus, in_from);
+      $readmemh(case_path(names[k], "out"), expected, out_from);
+      for (int i = in_from; i < WORDS && part_end < 0; i++) begin
+        stimulus[i][287:264] = 24'(edge_of(stimulus[i]) + offset);
+        if (edge_of(stimulus[i]) < previous || int'(stimulus[i][263:260]) > KIND_CONTROL)
+          break;
+        previous = edge_of(stimulus[i]);
+        if (int'(stimulus[i][263:260]) == KIND_CONTROL)
+          file_requests++;
+        if (int'(stimulus[i][263:260]) == KIND_END) begin
+          part_end = previous;
+          in_from = i;
+        end
+      end
+      previous = offset;
+      for (int i = out_from; i < WORDS; i++) begin
+        if (edge_of(expected[i]) == END_EDGE) begin
+          out_from = i;
+          break;
+        end
+        expected[i][287:264] = 24'(edge_of(expected[i]) + offset);
+        if (edge_of(expected[i]) <= previous || i == WORDS - 1) begin
+          part_end = -1;
+          break;
+        end
+        previous = edge_of(expected[i]);
+      end
+      if (part_end < 0) begin
+        $display("ERROR the case files of %s are missing or out of order", names[k]);
+        $display("BENCH FAIL no case files");
+        $finish;
+      end
+      offset = part_end;
     end
-    if (end_edge < 0) begin
-      $display("ERROR the case files of %s are missing or out of order", case_name);
-      $display("BENCH FAIL no case files");
-      $finish;
-    end
+    end_edge = offset;
   endfunction
 
   // ERRORS
@@ -442,8 +482,9 @@ module bolster_pfl_tb;
 
   // VERDICT
   function automatic void finish_run();
-    int count = last_edges.size();
-    int latency_max = 0;
+    int    count = last_edges.size();
+    int    latency_max = 0;
+    string run_label = then_name == "" ? case_name : {case_name, " and ", then_name};
     if (edge_of(expected[expected_next]) != END_EDGE)
       fail($sformatf("expected beats from edge %0d on never checked", edge_of(expected[expected_next])));
     if (test_name == "workload") begin
@@ -465,7 +506,7 @@ module bolster_pfl_tb;
     if (test_name != "control" && control_accesses != file_requests)
       fail($sformatf("%0d of %0d control requests completed", control_accesses, file_requests));
     $display("run %s: %0d edges, %0d candidate beats, %0d regions, %0d control accesses, %0d feedthrough beats",
-             case_name, edge_no, beats_checked, count, control_accesses, ft_beats);
+             run_label, edge_no, beats_checked, count, control_accesses, ft_beats);
     if (errors + control_errors == 0)
       $display("BENCH PASS");
     else
@@ -503,7 +544,7 @@ module bolster_pfl_tb;
   end
 
   // HUB PHASE OF THE CONTROL RUN
-  logic [31:0] shadow [6];
+  logic [31:0] shadow [7];
 
   function automatic void reset_shadow();
     shadow[0] = ID_VALUE;
@@ -512,10 +553,11 @@ module bolster_pfl_tb;
     shadow[3] = 32'h2;
     shadow[4] = 32'h0;
     shadow[5] = 32'h0;
+    shadow[6] = 32'h0;
   endfunction
 
   function automatic logic [31:0] shadow_value(logic [15:0] address);
-    return address < 6 ? shadow[address[2:0]] : 32'h0;
+    return address < 7 ? shadow[address[2:0]] : 32'h0;
   endfunction
 
   function automatic void shadow_write(logic [15:0] address, logic [31:0] data);
@@ -523,6 +565,7 @@ module bolster_pfl_tb;
       16'h0001: shadow[1] = data & 32'h001fffff;
       16'h0002: shadow[2] = data & 32'h0000ffff;
       16'h0003: shadow[3] = shadow[3] & ~(data & 32'h3);
+      16'h0006: shadow[6] = data & 32'h0000ffff;
       default: ;
     endcase
   endfunction
@@ -594,26 +637,27 @@ module bolster_pfl_tb;
   endtask
 
   task automatic hub_phase();
-    logic [15:0] unmapped [6] = '{16'h0006, 16'h0007, 16'h0010, 16'h0201, 16'h8001, 16'hffff};
+    logic [15:0] unmapped [6] = '{16'h0046, 16'h0007, 16'h0010, 16'h0201, 16'h8001, 16'hffff};
     wait (driver_busy == 1'b0 && control_idle === 1'b1);
     hub_owns = 1'b1;
     pulse_reset(6);
 
     // every register and some empty addresses, through the hub
-    for (int a = 0; a < 6; a++)
+    for (int a = 0; a < 7; a++)
       hub_read(16'(a));
     foreach (unmapped[i])
       hub_read(unmapped[i]);
     for (int pass = 0; pass < 2; pass++) begin
-      for (int a = 0; a < 6; a++)
+      for (int a = 0; a < 7; a++)
         hub_write_register(16'(a), pass == 0 ? 32'hffffffff : 32'h5a5a5a5a ^ 32'(a));
-      for (int a = 0; a < 6; a++)
+      for (int a = 0; a < 7; a++)
         hub_read(16'(a));
     end
     foreach (unmapped[i])
       hub_write_register(unmapped[i], 32'h3c3c0000 ^ 32'(i));
     hub_read(16'h0001);
     hub_read(16'h0002);
+    hub_read(16'h0006);
 
     // rst_n asserted at every core cycle around a read and a write, from before the request is sampled to
     // after the acknowledge has fallen
@@ -655,6 +699,8 @@ module bolster_pfl_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     case_name = test_name == "mixed" ? $sformatf("mixed_%0d", seed) : test_name;
 
     clk = 1'b0;
