@@ -56,6 +56,11 @@ export PORT_SITE_PADDING := 4
 export PORT_GATE_FANOUT := 24  # registers on one copy of a port register's clock gate
 export PORT_GATE_CELL := ICGx4_ASAP7_75t_L
 
+# SPARE CELLS
+export SPARE_PLAN := flow/spares.toml
+# The spares' name prefix, as in the plan
+export SPARE_PREFIX := spare_
+
 # STAGES
 FLOORPLAN_DIR := build/floorplan
 PLACE_DIR := build/place
@@ -66,7 +71,8 @@ export FLOORPLAN_DIR PLACE_DIR FLOORPLAN_ODB PLACE_ODB PLACE_DEF PLACE_NETLIST
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 export FLOW_NETLIST
 FLOORPLAN_SCRIPTS := $(FROZEN_OUTLINE) $(FROZEN_PINS) scripts/pin_order.py $(addprefix flow/,floorplan_data.py load.tcl floorplan.tcl macros.tcl pdn.tcl scan_swap.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,place.tcl port_registers.tcl port_sites.py scan_stitch.tcl paths.py image.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,place.tcl port_registers.tcl port_sites.py spare_sites.py spares.toml scan_stitch.tcl \
+    paths.py image.tcl)
 LAYOUT_IMAGE := $(PLACE_DIR)/$(DESIGN).png
 
 CLEAN_DIRS += $(FLOORPLAN_DIR) $(PLACE_DIR)
@@ -116,12 +122,14 @@ export PORT_BOUNDS := flow/port_bounds.csv
 
 floorplan-check: $(PLACE_ODB)
 	python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings flow/flow.mk \
-	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) --port-report $(PLACE_DIR)/port_registers.txt
+	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) --port-report $(PLACE_DIR)/port_registers.txt \
+	    --spare-report $(PLACE_DIR)/spare_islands.txt
 
 floorplan-check-final:
 	test -s $(FINAL_DEF)
 	python3 scripts/floorplan_check.py --def $(FINAL_DEF) --settings flow/flow.mk \
-	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) --port-report $(FINAL_DIR)/port_registers.txt
+	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) --port-report $(FINAL_DIR)/port_registers.txt \
+	    --spare-report $(FINAL_DIR)/spare_islands.txt
 
 port-bounds:
 	python3 scripts/port_bounds.py --outline $(FROZEN_OUTLINE) --pins $(FROZEN_PINS) \

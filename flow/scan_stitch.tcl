@@ -1,6 +1,7 @@
 # SCAN FLOPS BY LOCATION
 # The flops are taken along a snake of horizontal bands from north to south, and the snake is cut
-# into equal chains, so each chain covers a compact strip of the block.
+# into equal chains, so each chain covers a compact strip of the block. Spare flops (SPARE_PREFIX)
+# stay out of the chains: their inputs are tied until a change uses them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,6 +18,7 @@ set flops {}
 foreach inst [$block getInsts] {
   set type [lindex [split [[$inst getMaster] getName] _] 0]
   if {$type ni $twin_types} continue
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
