@@ -66,8 +66,10 @@ source-signoff:
 # Each own check must reject its known bad case with its own finding. The floorplan check's cases are made
 # from the flow settings and the placed DEF themselves, so that they follow them: the signal layers raised
 # to M9, trk_valid moved one track along the notch floor, the notch corner lowered by two rows, and the
-# registers of trk_data[5] and cand_data[0] moved 30 um inward from their pins. The floorplan itself must
-# stop on a utilization ceiling set below the netlist's.
+# registers of trk_data[5] and cand_data[0] moved 30 um inward from their pins. The spare checks must fail
+# on an island whose NAND gates are renamed as NOR gates, on a reach of 5 um with an area base that puts the spares at 10%, and
+# when the spares' prefix is another, so that their flops count as flops outside the chains. The floorplan
+# itself must stop on a utilization ceiling set below the netlist's.
 FLOORPLAN_CHECK_LEFS := $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
 BAD_DIR := build/own_checks/bad
 
@@ -100,6 +102,22 @@ own-checks-fail:
 	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/moved_registers.txt
 	grep -q '^FAIL: port register .* of trk_data\[5\] is .* um from its pin' $(BAD_DIR)/moved_registers.txt
 	grep -q '^FAIL: port register .* of cand_data\[0\] is .* um from its pin' $(BAD_DIR)/moved_registers.txt
+	sed 's/spare_ctl_w_nand2_/spare_ctl_w_nor2_9/g' $(PLACE_DEF) > $(BAD_DIR)/island_without_nand.def
+	! cmp -s $(PLACE_DEF) $(BAD_DIR)/island_without_nand.def
+	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/island_without_nand.def --settings flow/flow.mk \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/island_without_nand.txt
+	grep -q '^FAIL: island ctl_w holds no nand2' $(BAD_DIR)/island_without_nand.txt
+	sed 's/^reach_um = .*/reach_um = 5/; s/^area_base_um2 = .*/area_base_um2 = 1000/' $(SPARE_PLAN) > $(BAD_DIR)/spares_tight.toml
+	! cmp -s $(SPARE_PLAN) $(BAD_DIR)/spares_tight.toml
+	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings flow/flow.mk --spares $(BAD_DIR)/spares_tight.toml \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/spares_tight.txt
+	grep -q '^FAIL: logic cell .* um from the nearest full island .*, more than 5$$' $(BAD_DIR)/spares_tight.txt
+	grep -q '^FAIL: spare area .* of 1000 um2, outside 1% to 3%' $(BAD_DIR)/spares_tight.txt
+	sed 's/^export SPARE_PREFIX := .*/export SPARE_PREFIX := spare_x_/' flow/flow.mk > $(BAD_DIR)/flow_other_prefix.mk
+	! cmp -s flow/flow.mk $(BAD_DIR)/flow_other_prefix.mk
+	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings $(BAD_DIR)/flow_other_prefix.mk \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/other_prefix.txt
+	grep -q '^FAIL: [0-9]* scan flops that are no spares are on no chain' $(BAD_DIR)/other_prefix.txt
 	! $(MAKE) floorplan FLOORPLAN_DIR=$(BAD_DIR)/ceiling UTILIZATION_CEILING=40 > $(BAD_DIR)/ceiling.txt 2>&1
 	grep -q 'floorplan: utilization .* is above the ceiling of 40%' $(BAD_DIR)/ceiling.txt
 	$(MAKE) equivalence-copies-fail

@@ -6,6 +6,7 @@ import fnmatch
 import json
 import re
 import sys
+import tomllib
 
 import pin_order
 import port_bounds
@@ -361,10 +362,13 @@ def check_chains(design, settings, check):
     nets = design["nets"]
     # Repair may resize a scan flop, so any drive of a twin's family counts.
     families = {re.sub(r"x\d+$", "", pair.split(":")[1]) for pair in settings["SCAN_TWINS"].split()}
-    flops = {
+    all_flops = {
         name for name, component in components.items()
         if re.sub(r"x\d+$", "", component["master"].split("_")[0]) in families
     }
+    # Spare flops stay out of the chains: they are named apart, and a spare on a chain fails.
+    spare_flops = {name for name in all_flops if name.startswith(settings["SPARE_PREFIX"])}
+    flops = all_flops - spare_flops
     buffers = {name for name, component in components.items() if component["master"].startswith(("BUF", "HB", "INV", "CKINV"))}
     loads = {}
     drives = {}
@@ -416,7 +420,10 @@ def check_chains(design, settings, check):
                 f"chain {chain} ends on the synchronizer stage {last}",
             )
         lengths.append(length)
-    check.expect(not flops - seen, f"{len(flops - seen)} scan flops are on no chain")
+    outside = sorted(flops - seen)
+    check.expect(not outside, f"{len(outside)} scan flops that are no spares are on no chain, "
+                 f"first {', '.join(outside[:3])}")
+    check.expect(not spare_flops & seen, f"{len(spare_flops & seen)} spare flops are on a chain")
     check.expect(not seen - flops, f"{len(seen - flops)} chain members are no scan flops")
     if lengths and min(lengths) > 0:
         check.expect(max(lengths) <= 1.1 * min(lengths) + 2, f"chain lengths {lengths} are uneven")
@@ -434,6 +441,8 @@ def check_chains(design, settings, check):
             detached += 1
     check.expect(detached == 0, f"{detached} scan enables do not reach scan_en")
     print(f"scan chains  {len(lengths)} of {', '.join(str(length) for length in lengths)} flops")
+    print(f"             outside the chains: {len(all_flops - seen)} flops, "
+          f"{len(spare_flops - seen)} of them spares ({settings['SPARE_PREFIX']}*)")
 
 
 def check_port_registers(design, settings, sizes, directions, def_file, frozen, bounds_file, report, check):
@@ -584,6 +593,153 @@ def check_port_registers(design, settings, sizes, directions, def_file, frozen, 
                 out.write(f"{edge}\t{name}\t{direction}\t{register}\t{distance:.3f}\t{bound:g}\n")
 
 
+def inside(polygon, x, y):
+    """Point in a rectilinear polygon (even-odd rule)."""
+    result = False
+    for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            result = not result
+    return result
+
+
+def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, check):
+    """Spare islands: every kind in every island, tied inputs, open outputs, FIXED and of their kind's master,
+    every logic cell within reach of an island, and the spares' area share within its bounds."""
+    with open(plan_file, "rb") as text:
+        plan = tomllib.load(text)
+    dbu = design["dbu"]
+    prefix = plan["prefix"]
+    check.expect(prefix == settings["SPARE_PREFIX"], f"the plan's prefix {prefix} is not SPARE_PREFIX")
+    kinds = {kind["kind"]: kind for kind in plan["kinds"]}
+    name_pattern = re.compile(rf"^{re.escape(prefix)}(.+)_({'|'.join(list(kinds) + ['tie'])})_(\d+)$")
+    components = design["components"]
+    memories = (settings["TRACK_MACRO"], settings["CLUSTER_MACRO"])
+
+    def centre(component):
+        w, h = sizes[component["master"]]
+        if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+            w, h = h, w
+        return component["x"] / dbu + w / 2, component["y"] / dbu + h / 2
+
+    islands = {}
+    area = 0.0
+    for name, component in components.items():
+        if not name.startswith(prefix):
+            continue
+        match = name_pattern.match(name)
+        if not check.expect(match, f"spare {name} does not follow the plan's names"):
+            continue
+        island, kind = match.group(1), match.group(2)
+        master = plan["tie"] if kind == "tie" else kinds[kind]["master"]
+        check.expect(component["master"] == master, f"spare {name} is a {component['master']}, not {master}")
+        check.expect(component["status"] == "FIXED", f"spare {name} is {component['status']}, not FIXED")
+        if component["master"] not in sizes or component["x"] is None:
+            check.expect(False, f"spare {name} is not placed or has no LEF size")
+            continue
+        w, h = sizes[component["master"]]
+        area += w * h
+        entry = islands.setdefault(island, {"kinds": {}, "points": [], "names": []})
+        entry["kinds"][kind] = entry["kinds"].get(kind, 0) + 1
+        entry["points"].append(centre(component))
+        entry["names"].append(name)
+    if not check.expect(islands, f"no spare cell ({prefix}*) in the layout"):
+        return
+
+    # Inputs tied to the island's own tie cells, outputs open.
+    ties = {}
+    terminals = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance.startswith(prefix):
+                terminals.setdefault(instance, {})[pin] = net
+                if pin == "L":
+                    ties[net] = instance
+    untied = []
+    driving = []
+    for name in (n for entry in islands.values() for n in entry["names"]):
+        kind = name_pattern.match(name).group(2)
+        pins = terminals.get(name, {})
+        if kind == "tie":
+            check.expect("L" in pins, f"tie cell {name} drives no net")
+            continue
+        island = name_pattern.match(name).group(1)
+        for pin in kinds[kind]["inputs"]:
+            tie = ties.get(pins.get(pin))
+            if not tie or name_pattern.match(tie).group(1) != island:
+                untied.append(f"{name}/{pin}")
+        driving += [f"{name}/{pin}" for pin in pins if pin not in kinds[kind]["inputs"]]
+    check.expect(not untied, f"{len(untied)} spare inputs are not tied by their island's tie cell: {untied[:3]}")
+    check.expect(not driving, f"{len(driving)} spare outputs are connected: {driving[:3]}")
+    fanout = {}
+    for net, pins in design["nets"].items():
+        if net in ties:
+            fanout[net] = len(pins) - 1
+    check.expect(max(fanout.values(), default=0) <= plan["tie_fanout"],
+                 f"a spare tie cell drives {max(fanout.values(), default=0)} inputs, more than {plan['tie_fanout']}")
+
+    # Every kind in every island.
+    full = []
+    for island, entry in sorted(islands.items()):
+        missing = [kind for kind in kinds if kind not in entry["kinds"]]
+        if check.expect(not missing, f"island {island} holds no {', '.join(missing)}"):
+            full.append(island)
+        xs = [x for x, _ in entry["points"]]
+        ys = [y for _, y in entry["points"]]
+        entry["centre"] = (sum(xs) / len(xs), sum(ys) / len(ys))
+        entry["spread"] = max(xs) - min(xs) + max(ys) - min(ys)
+
+    # Reach from every logic cell (not a spare, tap, filler, decap or macro) to the nearest full island.
+    # Before legalization, a cell may stand outside the core or on a macro: it is counted, not measured.
+    core = [tuple(point) for point in frozen["core"]]
+    macro_boxes = []
+    for component in components.values():
+        if component["master"] in memories and component["x"] is not None:
+            w, h = sizes[component["master"]]
+            if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+                w, h = h, w
+            macro_boxes.append((component["x"] / dbu, component["y"] / dbu, component["x"] / dbu + w,
+                                component["y"] / dbu + h))
+    worst = (0.0, None, None)
+    logic = 0
+    outside_core = 0
+    for name, component in components.items():
+        master = component["master"]
+        if (name.startswith(prefix) or master in spacers or master in memories or master.startswith("TAPCELL")
+                or component["x"] is None or master not in sizes):
+            continue
+        x, y = centre(component)
+        if not inside(core, x, y) or any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in macro_boxes):
+            outside_core += 1
+            continue
+        logic += 1
+        best = min(((abs(x - islands[i]["centre"][0]) + abs(y - islands[i]["centre"][1]), i) for i in full),
+                   default=(float("inf"), None))
+        if best[0] > worst[0]:
+            worst = (best[0], name, best[1])
+    reach = float(plan["reach_um"])
+    check.expect(worst[0] <= reach, f"logic cell {worst[1]} is {worst[0]:.1f} um from the nearest full island "
+                 f"{worst[2]}, more than {reach:g}")
+    share = 100 * area / float(plan["area_base_um2"])
+    check.expect(plan["area_min_pct"] <= share <= plan["area_max_pct"],
+                 f"spare area {area:.1f} um2 is {share:.2f}% of {plan['area_base_um2']} um2, outside "
+                 f"{plan['area_min_pct']}% to {plan['area_max_pct']}%")
+    count = sum(len(entry["names"]) for entry in islands.values())
+    tie_count = sum(entry["kinds"].get("tie", 0) for entry in islands.values())
+    print(f"spares       {count} cells ({tie_count} tie cells) in {len(islands)} islands, {len(full)} with every kind; "
+          f"{area:.1f} um2, {share:.2f}% of {plan['area_base_um2']} um2 (bounds {plan['area_min_pct']}% to "
+          f"{plan['area_max_pct']}%)")
+    print(f"             farthest of {logic} logic cells from a full island: {worst[0]:.1f} um of {reach:g} "
+          f"({worst[1]}, island {worst[2]})" + (f"; {outside_core} cells outside the core or on a macro not measured"
+                                                  if outside_core else ""))
+    if report:
+        with open(report, "w") as out:
+            out.write("island\tcentre_x_um\tcentre_y_um\tspread_um\tcells\t" + "\t".join(list(kinds) + ["tie"]) + "\n")
+            for island, entry in sorted(islands.items()):
+                out.write("\t".join([island, f"{entry['centre'][0]:.2f}", f"{entry['centre'][1]:.2f}",
+                                      f"{entry['spread']:.2f}", str(len(entry["names"]))]
+                                     + [str(entry["kinds"].get(kind, 0)) for kind in list(kinds) + ["tie"]]) + "\n")
+
+
 def check_layers(settings, check):
     top = SIGNAL_LAYERS[-1]
     for variable in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER"):
@@ -602,6 +758,8 @@ def main():
     parser.add_argument("--pins", help="frozen pin table, by default the settings' FROZEN_PINS")
     parser.add_argument("--bounds", help="port register bounds, by default the settings' PORT_BOUNDS")
     parser.add_argument("--port-report", help="TSV of every port register with its distance and bound")
+    parser.add_argument("--spares", help="spare plan, by default the settings' SPARE_PLAN")
+    parser.add_argument("--spare-report", help="TSV of every spare island with its centre and kinds")
     args = parser.parse_args()
 
     check = Check()
@@ -619,8 +777,10 @@ def main():
         frozen_files = (args.outline or settings["FROZEN_OUTLINE"], args.pins or settings["FROZEN_PINS"])
         check_port_registers(design, settings, sizes, read_lef_directions(args.lef), args.def_file, frozen_files,
                              args.bounds or settings["PORT_BOUNDS"], args.port_report, check)
+        check_spares(design, settings, sizes, read_lef_spacers(args.lef), frozen, args.spares or settings["SPARE_PLAN"],
+                     args.spare_report, check)
         check_layers(settings, check)
-    except (OSError, KeyError, ValueError, AttributeError) as error:
+    except (OSError, KeyError, ValueError, AttributeError, tomllib.TOMLDecodeError) as error:
         check.failures.append(f"could not check: {error!r}")
 
     for failure in check.failures:
