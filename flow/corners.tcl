@@ -80,13 +80,14 @@ proc report_stage_timing {stage file} {
   report_design_area >> $file
 }
 
-# Clock pins of the registers, without macros and clock gates, as the port budgets count them.
+# Clock pins of the registers, without macros, clock gates and spares, as the port budgets count them.
 proc register_clock_pins {} {
   set block [ord::get_db_block]
   set pins {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_property $pin instance]
     if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock] || [get_property $cell is_clock_gate]} continue
+    if {[string match "$::env(SPARE_PREFIX)*" [get_full_name $cell]]} continue
     lappend pins $pin
   }
   return $pins

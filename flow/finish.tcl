@@ -20,13 +20,17 @@ write_def $::env(FINAL_DEF)
 write_verilog -remove_cells $::env(FILL_CELLS) [file rootname $::env(FINAL_ODB)].v
 
 # FINAL FIGURES
-set counts [dict create cells 0 taps 0 fill 0 macros 0]
+set counts [dict create cells 0 spares 0 taps 0 fill 0 macros 0]
 set area 0.0
+set spare_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+    dict incr counts spares
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  } elseif {[$master isBlock]} {
     dict incr counts macros
   } elseif {$name eq $::env(TAP_CELL_NAME)} {
     dict incr counts taps
@@ -38,8 +42,9 @@ foreach inst [$block getInsts] {
   }
 }
 set report [open $report_file w]
-puts $report [format "cells %d (%.1f um2), taps %d, fillers %d, macros %d" [dict get $counts cells] $area \
-  [dict get $counts taps] [dict get $counts fill] [dict get $counts macros]]
+puts $report [format "cells %d (%.1f um2), spares %d (%.1f um2), taps %d, fillers %d, macros %d" \
+  [dict get $counts cells] $area [dict get $counts spares] $spare_area [dict get $counts taps] \
+  [dict get $counts fill] [dict get $counts macros]]
 close $report
 
 extract_for_timing $out_dir/$::env(DESIGN_NAME).spef

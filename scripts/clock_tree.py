@@ -50,7 +50,7 @@ def read_bounds(path):
 
 
 def read_dump(path, corner):
-    dump = {"sinks": {}, "feeders": {}, "ports": set(), "unclocked": []}
+    dump = {"sinks": {}, "feeders": {}, "ports": set(), "unclocked": [], "spares": []}
     ended = None
     try:
         lines = path.read_text().splitlines()
@@ -77,6 +77,8 @@ def read_dump(path, corner):
                 dump["ports"].add(words[1])
             elif words[0] == "unclocked" and len(words) == 2:
                 dump["unclocked"].append(words[1])
+            elif words[0] == "spare" and len(words) == 2:
+                dump["spares"].append(words[1])
             elif words[0] == "end" and len(words) == 5:
                 ended = (int(words[1]), int(words[3]))
             else:
@@ -176,6 +178,7 @@ def measure(dump, bounds, scale):
         broken.append(f"{len(outside) - 10} more port registers outside {window:.0f} ps")
     farthest = max(offsets, key=lambda name: abs(offsets[name]))
     figures["ports"] = (len(offsets), min(offsets.values()), max(offsets.values()), farthest, len(outside))
+    figures["spares"] = len(dump["spares"])
     return figures, broken
 
 
@@ -189,6 +192,7 @@ def print_corner(figures):
             count, low, mean, high = figures[kind]
             print(f"{names[kind]:<22} {count:>6} {low:>8.1f} {mean:>8.1f} {high:>8.1f}")
     print(f"skew over registers and macros {figures['skew_all']:.1f} ps")
+    print(f"spare clock pins tied low, left out: {figures['spares']}")
     print(f"skew over registers {figures['skew_registers']:.1f} ps, from {short(figures['register_first'])} "
           f"to {short(figures['register_last'])}")
     low, high = figures["lead_window"]

@@ -67,10 +67,16 @@ foreach cell $macros {
   }
 }
 
+# Spare flops and clock gates have their clock tied low: they are listed apart.
 set unclocked 0
 dict for {name pin} $sinks {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
+  set spare [string match "$::env(SPARE_PREFIX)*" $name]
+  if {$spare && ($early eq "" || $late eq "" || abs($late) > 1e20 || abs($early) > 1e20)} {
+    puts $out "spare $name"
+    continue
+  }
   if {$early eq "" || $late eq "" || abs($late) > 1e20 || abs($early) > 1e20} {
     incr unclocked
     puts $out "unclocked $name"

@@ -44,6 +44,7 @@ if {[info exists ::env(PATHS_GROUPS)] && $::env(PATHS_GROUPS) ne ""} {
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+    if {[string match "$::env(SPARE_PREFIX)*" [get_full_name $cell]]} continue
     lappend all [midway $pin]
   }
   set mean [average $all]
