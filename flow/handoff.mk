@@ -6,7 +6,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/bad
 export HANDOFF_DIR
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc \
-    _pins.rst _pins.csv)
+    _pins.rst _pins.csv _spares.csv)
 CLEAN_DIRS += $(HANDOFF_DIR)
 
 # The views are taken from the final layout as it stands, so this target never starts the back end.
@@ -39,6 +39,9 @@ handoff:
 	python3 scripts/pin_order.py --def $(FINAL_DEF) --netlist $(HANDOFF_DIR)/$(DESIGN).v --interface doc/interface.rst \
 	    --frozen $(FROZEN_PINS) --rst $(HANDOFF_DIR)/$(DESIGN)_pins.rst --csv $(HANDOFF_DIR)/$(DESIGN)_pins.csv \
 	    | tee $(HANDOFF_DIR)/logs/pin_order.log
+	python3 scripts/spare_table.py --def $(FINAL_DEF) --plan $(SPARE_PLAN) \
+	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) --csv $(HANDOFF_DIR)/$(DESIGN)_spares.csv \
+	    --source "the final DEF" | tee $(HANDOFF_DIR)/logs/spare_table.log
 
 # VIEWS READ BACK
 	HANDOFF_CORNER=ss HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) HANDOFF_DEF=$(FINAL_DEF) \
