@@ -67,8 +67,10 @@ source-signoff:
 # from the flow settings and the placed DEF themselves, so that they follow them: the signal layers raised
 # to M9, trk_valid moved one track along the notch floor, the notch corner lowered by two rows, and the
 # registers of trk_data[5] and cand_data[0] moved 30 um inward from their pins. The spare checks must fail
-# on an island whose NAND gates are renamed as NOR gates, on a reach of 5 um with an area base that puts the spares at 10%, and
-# when the spares' prefix is another, so that their flops count as flops outside the chains. The floorplan
+# on an island whose NAND gates are renamed as NOR gates; on a reach of 5 um, an area base that puts the
+# spares at 10% and a unit share of 99%; on a clock gate and a flop listed as used, which leaves their island
+# without a clock gate and the flop outside the chains; on a spare flop's clock taken off its tie; and when
+# the spares' prefix is another, so that their flops count as flops outside the chains. The floorplan
 # itself must stop on a utilization ceiling set below the netlist's.
 FLOORPLAN_CHECK_LEFS := $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
 BAD_DIR := build/own_checks/bad
@@ -107,12 +109,26 @@ own-checks-fail:
 	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/island_without_nand.def --settings flow/flow.mk \
 	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/island_without_nand.txt
 	grep -q '^FAIL: island ctl_w holds no nand2' $(BAD_DIR)/island_without_nand.txt
-	sed 's/^reach_um = .*/reach_um = 5/; s/^area_base_um2 = .*/area_base_um2 = 1000/' $(SPARE_PLAN) > $(BAD_DIR)/spares_tight.toml
+	sed 's/^reach_um = .*/reach_um = 5/; s/^area_base_um2 = .*/area_base_um2 = 1000/; s/^unit_share_min_pct = .*/unit_share_min_pct = 99/' \
+	    $(SPARE_PLAN) > $(BAD_DIR)/spares_tight.toml
 	! cmp -s $(SPARE_PLAN) $(BAD_DIR)/spares_tight.toml
 	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings flow/flow.mk --spares $(BAD_DIR)/spares_tight.toml \
 	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/spares_tight.txt
 	grep -q '^FAIL: logic cell .* um from the nearest full island .*, more than 5$$' $(BAD_DIR)/spares_tight.txt
 	grep -q '^FAIL: spare area .* of 1000 um2, outside 1% to 3%' $(BAD_DIR)/spares_tight.txt
+	grep -q '^FAIL: only [0-9]*% of the cells of sequencer.\* lie within 5 um of its dense islands, less than 99%' \
+	    $(BAD_DIR)/spares_tight.txt
+	sed 's/^used = \[\]/used = ["spare_l00_cgate_0", "spare_l00_flop_0"]/' $(SPARE_PLAN) > $(BAD_DIR)/spares_used.toml
+	! cmp -s $(SPARE_PLAN) $(BAD_DIR)/spares_used.toml
+	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings flow/flow.mk --spares $(BAD_DIR)/spares_used.toml \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/spares_used.txt
+	grep -q '^FAIL: island l00 holds no cgate$$' $(BAD_DIR)/spares_used.txt
+	grep -q '^FAIL: 1 scan flops that are no spares are on no chain, first spare_l00_flop_0' $(BAD_DIR)/spares_used.txt
+	sed 's/ ( spare_l00_flop_0 CLK )//' $(PLACE_DEF) > $(BAD_DIR)/spare_clock_open.def
+	! cmp -s $(PLACE_DEF) $(BAD_DIR)/spare_clock_open.def
+	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/spare_clock_open.def --settings flow/flow.mk \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/spare_clock_open.txt
+	grep -q '^FAIL: 1 spare inputs are not tied by their island.s tie cell' $(BAD_DIR)/spare_clock_open.txt
 	sed 's/^export SPARE_PREFIX := .*/export SPARE_PREFIX := spare_x_/' flow/flow.mk > $(BAD_DIR)/flow_other_prefix.mk
 	! cmp -s flow/flow.mk $(BAD_DIR)/flow_other_prefix.mk
 	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings $(BAD_DIR)/flow_other_prefix.mk \

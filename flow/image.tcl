@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set boxes {}
 foreach inst [$block getInsts] {
   if {![regexp "^$::env(SPARE_PREFIX)(.+)_\[0-9\]+\$" [$inst getName] -> rest]} continue
-  regsub {_(inv_x1|inv_x3|buf_x2|buf_x4|nand2|nor2|aoi21|oai21|xor2|mux2|flop|cgate|tie)$} $rest {} island
+  regsub {_(inv_x1|inv_x3|buf_x2|buf_x4|nand2|nor2|aoi21|oai21|xor2|mux2|delay|flop|cgate|tie_hi|tie)$} $rest {} island
   set box [$inst getBBox]
   set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {[dict exists $boxes $island]} {

@@ -207,9 +207,7 @@ def main():
                 lines.append(f"[[$block findInst {tcl_name(cell['name'])}] findITerm {pin}] connect $net")
                 cell.setdefault("ties", set()).add(tie["net"])
         for cell in placed_cells + ties:
-            net = tie["net"] if cell["kind"] == "tie" else ",".join(sorted(cell["ties"]))
-            if cell["kind"] == "tie":
-                net = cell["net"]
+            net = cell["net"] if cell["kind"] == "tie" else ",".join(sorted(cell.get("ties", ())))
             report.append("\t".join([island["name"], island["set"], cell["name"], cell["kind"], cell["master"],
                                      f"{cell['x'] / dbu:.3f}", f"{cell['y'] / dbu:.3f}", net]))
     lines += ["# Supplies first: an untouchable instance takes no new connection.", "global_connect",

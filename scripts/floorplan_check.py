@@ -357,7 +357,7 @@ def check_pins(design, edges, def_file, frozen_pins, check):
     print(f"pins         {placed} signal pins on their edges, {len(rows)} compared with the frozen table")
 
 
-def check_chains(design, settings, check):
+def check_chains(design, settings, check, spare_plan=None):
     components = design["components"]
     nets = design["nets"]
     # Repair may resize a scan flop, so any drive of a twin's family counts.
@@ -367,7 +367,8 @@ def check_chains(design, settings, check):
         if re.sub(r"x\d+$", "", component["master"].split("_")[0]) in families
     }
     # Spare flops stay out of the chains: they are named apart, and a spare on a chain fails.
-    spare_flops = {name for name in all_flops if name.startswith(settings["SPARE_PREFIX"])}
+    used = set(spare_plan.get("used", [])) if spare_plan else set()
+    spare_flops = {name for name in all_flops if name.startswith(settings["SPARE_PREFIX"]) and name not in used}
     flops = all_flops - spare_flops
     buffers = {name for name, component in components.items() if component["master"].startswith(("BUF", "HB", "INV", "CKINV"))}
     loads = {}
@@ -621,10 +622,13 @@ def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, ch
             w, h = h, w
         return component["x"] / dbu + w / 2, component["y"] / dbu + h / 2
 
+    used = set(plan.get("used", []))
+    for name in used:
+        check.expect(name in components, f"used spare {name} is not in the layout")
     islands = {}
     area = 0.0
     for name, component in components.items():
-        if not name.startswith(prefix):
+        if not name.startswith(prefix) or name in used:
             continue
         match = name_pattern.match(name)
         if not check.expect(match, f"spare {name} does not follow the plan's names"):
@@ -704,7 +708,7 @@ def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, ch
     outside_core = 0
     for name, component in components.items():
         master = component["master"]
-        if (name.startswith(prefix) or master in spacers or master in memories or master.startswith("TAPCELL")
+        if ((name.startswith(prefix) and name not in used) or master in spacers or master in memories or master.startswith("TAPCELL")
                 or component["x"] is None or master not in sizes):
             continue
         x, y = centre(component)
@@ -719,6 +723,34 @@ def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, ch
     reach = float(plan["reach_um"])
     check.expect(worst[0] <= reach, f"logic cell {worst[1]} is {worst[0]:.1f} um from the nearest full island "
                  f"{worst[2]}, more than {reach:g}")
+    # Share of each dense unit's cells within reach of its own dense islands.
+    units = {}
+    for island in plan["island"]:
+        if island["name"] in islands:
+            units.setdefault(tuple(island["cells"]), []).append(islands[island["name"]]["centre"])
+        else:
+            check.expect(False, f"dense island {island['name']} is not in the layout")
+    unit_lines = []
+    for patterns, centres in units.items():
+        # Only * is a wildcard in a unit's names.
+        matcher = re.compile("|".join(re.escape(pattern).replace("\\*", ".*") for pattern in patterns) + "$")
+        near = total = 0
+        for name, component in components.items():
+            if name.startswith(prefix) or component["x"] is None or component["master"] not in sizes:
+                continue
+            if not matcher.match(name):
+                continue
+            total += 1
+            x, y = centre(component)
+            near += min(abs(x - cx) + abs(y - cy) for cx, cy in centres) <= reach
+        label = ", ".join(patterns)
+        if not check.expect(total, f"no cell matches the dense unit {label}"):
+            continue
+        unit_share = 100 * near / total
+        check.expect(unit_share >= plan["unit_share_min_pct"], f"only {unit_share:.0f}% of the cells of {label} lie "
+                     f"within {reach:g} um of its dense islands, less than {plan['unit_share_min_pct']}%")
+        unit_lines.append(f"             {label}: {near} of {total} cells ({unit_share:.0f}%) within reach of "
+                          f"{len(centres)} dense island{'s' if len(centres) > 1 else ''}")
     share = 100 * area / float(plan["area_base_um2"])
     check.expect(plan["area_min_pct"] <= share <= plan["area_max_pct"],
                  f"spare area {area:.1f} um2 is {share:.2f}% of {plan['area_base_um2']} um2, outside "
@@ -731,6 +763,10 @@ def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, ch
     print(f"             farthest of {logic} logic cells from a full island: {worst[0]:.1f} um of {reach:g} "
           f"({worst[1]}, island {worst[2]})" + (f"; {outside_core} cells outside the core or on a macro not measured"
                                                   if outside_core else ""))
+    for line in unit_lines:
+        print(line)
+    if used:
+        print(f"             {len(used)} spares in use, held as logic: {', '.join(sorted(used))}")
     if report:
         with open(report, "w") as out:
             out.write("island\tcentre_x_um\tcentre_y_um\tspread_um\tcells\t" + "\t".join(list(kinds) + ["tie"]) + "\n")
@@ -773,7 +809,9 @@ def main():
         if edges:
             check_macros(design, settings, sizes, edges, frozen, check)
             check_pins(design, edges, args.def_file, args.pins or settings["FROZEN_PINS"], check)
-        check_chains(design, settings, check)
+        with open(args.spares or settings["SPARE_PLAN"], "rb") as text:
+            spare_plan = tomllib.load(text)
+        check_chains(design, settings, check, spare_plan)
         frozen_files = (args.outline or settings["FROZEN_OUTLINE"], args.pins or settings["FROZEN_PINS"])
         check_port_registers(design, settings, sizes, read_lef_directions(args.lef), args.def_file, frozen_files,
                              args.bounds or settings["PORT_BOUNDS"], args.port_report, check)
