@@ -38,7 +38,9 @@ export PORT_REGISTER_WINDOW := 40  # ps
 export PORT_REGISTER_LIMIT := 50  # ps
 
 # TIMING REPAIR
-export SETUP_MARGIN := 10  # ps
+# The setup margin of 45 ps keeps the func slack at SS clear of the spread that a change of placement gives
+# (27 to 43 ps at a margin of 10 with and without the spare islands, 74 ps at 45), for 68 more cells.
+export SETUP_MARGIN := 45  # ps
 export HOLD_MARGIN := 12  # ps
 # Hold repair may also use the delay cells, which synthesis and the other repairs leave alone. One of them
 # closes what took two or three buffers.
