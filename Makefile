@@ -147,7 +147,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_STEPS := whole-signoff worst-paths reset-x scan-flush-final clock-tree bus-plan hold-count vt-mix-final \
     floorplan-check floorplan-check-final handoff-checks-fail chip-trial-checks-fail ir-parts grid-share \
-    regions-wrap
+    regions-wrap spare-power
 
 signoff:
 	$(MAKE) synth

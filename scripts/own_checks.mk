@@ -199,3 +199,21 @@ grid-checks-fail:
 	grep -q 'no supply shape on M7' $(OWN_CHECKS_DIR)/grid_share_bad.err
 
 .PHONY: ir-parts grid-share grid-trial grid-checks-fail
+
+# SPARE CELLS' POWER
+# The spares' part of the sign-off run's power, summed from its table of instances. A table with another
+# header or without spares stops the target.
+SPARE_POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+
+spare-power:
+	test -s $(SPARE_POWER_TABLE)
+	mkdir -p $(OWN_CHECKS_DIR)
+	head -n 1 $(SPARE_POWER_TABLE) | grep -qx "$$(printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w')"
+	awk -F'\t' -v prefix=$(SPARE_PREFIX) 'NR > 1 { total += $$6; leakage += $$5 } \
+	    NR > 1 && index($$1, prefix) == 1 { count++; spare_leakage += $$5; spare_total += $$6 } \
+	    END { if (!count) exit 1; \
+	        printf "spares %d: leakage %.3f uW, total %.3f uW; block leakage %.3f mW, total %.3f mW\n", \
+	            count, spare_leakage * 1e6, spare_total * 1e6, leakage * 1e3, total * 1e3 }' \
+	    $(SPARE_POWER_TABLE) | tee $(OWN_CHECKS_DIR)/spare_power.txt
+
+.PHONY: spare-power
