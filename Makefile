@@ -165,7 +165,7 @@ scan-flush-final:
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_FLUSH_DIR=build/scan_flush_final
 
 vt-mix-final:
-	python3 scripts/vt_mix.py $(FINAL_DIR)/$(DESIGN).v
+	python3 scripts/vt_mix.py $(FINAL_DIR)/$(DESIGN).v --spare-prefix $(SPARE_PREFIX)
 
 # CONTINUOUS INTEGRATION
 ci:
