@@ -69,12 +69,14 @@ foreach cell $macros {
 
 # Spare flops and clock gates have their clock tied low: they are listed apart.
 set unclocked 0
+set spares 0
 dict for {name pin} $sinks {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   set spare [string match "$::env(SPARE_PREFIX)*" $name]
   if {$spare && ($early eq "" || $late eq "" || abs($late) > 1e20 || abs($early) > 1e20)} {
     puts $out "spare $name"
+    incr spares
     continue
   }
   if {$early eq "" || $late eq "" || abs($late) > 1e20 || abs($early) > 1e20} {
@@ -123,6 +125,6 @@ foreach name [lsort [dict keys $port_registers]] {
   puts $out "port_register $name"
 }
 
-puts $out "end [dict size $sinks] sinks, $unclocked unclocked"
+puts $out "end [expr {[dict size $sinks] - $spares}] sinks, $unclocked unclocked"
 close $out
 puts "clock_tree: $corner, [dict size $sinks] sinks, [dict size $port_registers] port registers, written to $out_file"
