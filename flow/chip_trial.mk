@@ -46,7 +46,9 @@ chip-trial:
 
 # BAD INPUTS
 # A copy of the abstract with trk_valid moved 2 um south of the notch floor, under the block's obstructions, and
-# the stand-in grown 0.96 um into the L, both with the L fenced. Each must fail the trial with its own finding.
+# the stand-in grown 0.96 um into the L, both with the L fenced. Each must fail the trial with its own finding:
+# for the moved pin the router reports violations on trk_valid or, on the release 2.0 abstract, stops with no
+# access point on it.
 chip-trial-checks-fail:
 	for file in $(CHIP_TRIAL_INPUTS) $(CHIP_TRIAL_OVERLAP_TECH); do test -s $$file; done
 	rm -rf $(CHIP_TRIAL_BAD)
@@ -59,8 +61,9 @@ chip-trial-checks-fail:
 	status=0; \
 	$(call chip_trial_run,pin_moved,$(CHIP_TRIAL_OVERLAP_TECH),$(CHIP_TRIAL_MOVED),$(CHIP_TRIAL_GAP),1,$(CHIP_TRIAL_BAD)) \
 	    || status=$$?; test $$status = 2
-	grep -q '^pin_moved  *detailed_route  *violations: .* on trk_valid$$' $(CHIP_TRIAL_BAD_REPORT)
-	grep -q '^pin_moved  *result  *FAIL: [1-9][0-9]* routing violations' $(CHIP_TRIAL_BAD_REPORT)
+	grep -Eq '^pin_moved  *detailed_route  *(violations: .* on trk_valid|.*DRT-0073. No access point for u_block/trk_valid )' \
+	    $(CHIP_TRIAL_BAD_REPORT)
+	grep -Eq '^pin_moved  *result  *FAIL: ([1-9][0-9]* routing violations|detailed route stopped)' $(CHIP_TRIAL_BAD_REPORT)
 
 	status=0; \
 	$(call chip_trial_run,grown,$(CHIP_TRIAL_OVERLAP_TECH),$(CHIP_TRIAL_BLOCK_LEF),-0.96,1,$(CHIP_TRIAL_BAD)) \
