@@ -283,7 +283,8 @@ testbench run, the flow step or the sign-off check that covers each.
        corner), and every cell of the start is locked.
      - Both banks' pT are compared with the minimum before the bank select,
        which then picks a compare result.
-     - ``flow/eco_change.tcl`` timing after repair; sign-off ``slack``
+     - the change stage's timing after repair (release 1.3, run r11); sign-off
+       ``slack``
    * - DR-23
      - medium
      - The first changed layout joined the new gates to the control port's
@@ -291,4 +292,140 @@ testbench run, the flow step or the sign-off check that covers each.
        ``electrical`` check failed.
      - The ECO reads every input behind its port buffer, as the release's
        own logic does.
-     - sign-off ``electrical`` on the changed layout
+     - sign-off ``electrical`` on the changed layout (run r11)
+
+Release 2.0 spare cells
+-----------------------
+
+The plan's Spare cells section was reviewed apart from its design, from the
+requirements, the plan and the section alone, by working concrete cases
+through it. The rows below are the review's findings with their failing
+cases. The last column names the check, the bad case or the run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-24
+     - high
+     - A change that uses a spare connects its output and takes its inputs
+       off the tie cell, which the floorplan check fails; relaxed, the check
+       would still count the used spare as free, so the next change would be
+       shown coverage that no longer exists.
+     - Spares that a change uses are listed under ``used`` in
+       ``flow/spares.toml``. The check holds them to the rules of logic and
+       leaves them out of their islands' kinds, the distance and the area.
+     - ``own-checks-fail``: a plan with ``spare_l00_cgate_0`` and
+       ``spare_l00_flop_0`` used must report island ``l00`` without a clock
+       gate
+   * - DR-25
+     - high
+     - The routed database and the GDS are rebuilt by make, not kept. A
+       rebuild that places differently, or a change script that repairs,
+       resizes or refills, changes the base layers under the new metal.
+     - The change that uses spares signs off against the release 2.0 final
+       layout with ``base_layers`` frozen (plan, Spare cells). Every stage
+       runs with a pinned thread count, and the release run must give the
+       record run's GDS byte for byte.
+     - runs r13 and r14: the GDS digest of the ``--release`` run equals that
+       of the ``--record`` run
+   * - DR-26
+     - medium
+     - A 2:1 select on the 16 bits of one share needs 16 AO22, and an 8-bit
+       tag compare 8 XOR2; the first plan gave a dense island two AO22 and
+       one XOR2.
+     - Dense islands hold four AO22 and two XOR2. The plan states that a per-
+       bit change wider than about four bits in one place draws on several
+       islands, and that a 16-bit select is an all-layer change.
+     - floorplan check: kinds of every island (``spare_islands.txt``, run
+       r13)
+   * - DR-27
+     - medium
+     - A one-term fix in ``track_tile`` is needed in all 16 tiles, one in
+       ``pair_unit`` 32 times; the lattice gives about one island to each
+       tile's area.
+     - Stated as a limit in the plan: a fix in a unit built 16 or 32 times is
+       an all-layer change.
+     - the plan's list of what the spares cannot do (no test)
+   * - DR-28
+     - medium
+     - A change that moves flops to the spare clock gate leaves its test pin
+       tied low; in shift those flops stop and the chain breaks. The plan
+       gave no clock source for it.
+     - A used clock gate takes ``scan_en`` on its test pin and its clock from
+       the net that feeds the gate that it splits (plan, Spare cells;
+       integration notes, C9).
+     - the change's own scan flush and hold at FF; nothing uses a spare in
+       release 2.0
+   * - DR-29
+     - medium
+     - A registered fix on a spare flop leaves a functional flop with no scan
+       access, while the plan gives full scan.
+     - A used spare flop must join a chain; the floorplan check fails a used
+       spare flop that is on no chain.
+     - ``own-checks-fail``: the used ``spare_l00_flop_0`` must be reported on
+       no chain
+   * - DR-30
+     - medium
+     - A metal-only release cannot change the ID register's version, which
+       synthesis folds into the read multiplexer, and the islands held only
+       tie-low cells, so no change could make a constant 1.
+     - Every island holds a ``TIEHIx1``. Version bits from tie cells need an
+       RTL change and are left to the next RTL revision (the RTL freeze
+       holds).
+     - floorplan check: ``tie_hi`` in every island (run r13); the version
+       bits stay open
+   * - DR-31
+     - medium
+     - The dense targets were fixed numbers: the column sums' island stood 46
+       um from most of their cells and the accumulators' 42 um, while the
+       check, which measures every cell to any island, still passed.
+     - Targets come from the units' cells in the first layout of the sources
+       without spares: column sums west and east, accumulators south and
+       north. The check reports the share of each dense unit's cells within
+       30 um of its own islands and fails below 50%.
+     - floorplan check on the placed and the final layout; ``own-checks-
+       fail``: a share bound of 99% must fail
+   * - DR-32
+     - low
+     - A spare 30 um away adds a gate and up to 60 um of route; the islands
+       had no delay cell for a hold fix, only ``BUFx2`` (about 10 ps at FF).
+     - Every island holds an ``HB4xp67`` (43 ps at FF). The plan gives the
+       setup slack that a change needs (about 40 ps at SS) and points to the
+       worst-path record for the slack by unit.
+     - floorplan check: ``delay`` in every island (run r13)
+   * - DR-33
+     - medium
+     - Spare flops and clock gates with their clock on a tie net could read
+       as unclocked registers, unconstrained endpoints or unmatched registers
+       in the sign-off checks, and the plan did not say how each check treats
+       them.
+     - The plan states that the spares enter every check as they are, with no
+       entry in the sign-off configuration. A spare input taken off its tie
+       fails the floorplan check.
+     - sign-off ``structure``, ``equiv``, ``rtl``, ``constrained``,
+       ``crossings``, ``gatesim`` and ``power`` on the layout with spares
+       (run r13); ``own-checks-fail``: a spare flop's clock taken off its tie
+   * - DR-34
+     - low
+     - The spares' area is counted against the 52% ceiling on the final
+       layout, while the plan sets the ceiling for the netlist at the
+       floorplan and expects about 55% after the tree and repairs.
+     - As for every release, the ceiling counts the netlist's cells, taps,
+       spares and macros on the placed and the final layout, and the cells
+       that the tree and the repairs insert are reported apart.
+     - floorplan check on the placed and the final layout (run r13)
+   * - DR-35
+     - low
+     - The area band was not shown to bind: with few lattice points the total
+       could fall below 1%, and the check seemed to fail only above 3%.
+     - The check fails outside the band on either side and reports the island
+       count and the area.
+     - floorplan check (run r13); ``own-checks-fail``: an area base that puts
+       the spares at 10% must fail

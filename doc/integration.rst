@@ -11,11 +11,7 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-layout. From release 1.3, ``make signoff`` writes them from the layout of the
-release 1.3 change (design plan, section Release 1.3 change); the release 1.2
-layout is rebuilt and signed off on the way, and its pins, pin order,
-outline, placement and clock tree are held unchanged by the sign-off
-configuration of the change.
+layout, and ``make signoff`` writes them on its way.
 
 =============================  ===================================================
 file                           content
@@ -30,6 +26,7 @@ file                           content
 ``bolster_pfl_func.sdc``       constraints of mode ``func``
 ``bolster_pfl_shift.sdc``      constraints of mode ``shift``
 ``bolster_pfl_pins.rst``       pin order along each edge with the neighbour of each pin, also as CSV
+``bolster_pfl_spares.csv``     every spare cell: kind, cell, island, place, orientation and tie cells
 ``chip_trial/``                the chip-level placement and routing trial of the abstract
 =============================  ===================================================
 
@@ -40,7 +37,8 @@ carries fast delays and no port driver is counted twice.
 Registers and version
 ---------------------
 
-Release 1.3 reads ``ID`` = 0x50460202 (version 2). It adds ``LINK_PT_MIN`` at
+Releases 1.3 and 2.0 read ``ID`` = 0x50460202 (version 2); release 2.0 has
+release 1.3's RTL. Release 1.3 added ``LINK_PT_MIN`` at
 word address 0x0006, RW, reset 0: tracks with a pT below it take no part in
 linking and still give their charged candidates. At its reset value the block
 behaves as release 1.2 (version 1) for every input, apart from ``ID``, so a
@@ -87,13 +85,13 @@ C3. Port budgets
   closes hold against a neighbour whose output changes at the very clock
   edge. Every register on an input or output bit stands at its pin (within
   20 um, or the bound of ``flow/port_bounds.csv`` where a macro slot covers
-  the edge). The input registers capture ahead of that mean, by 10 to 12 ps
-  at FF and 20 to 23 ps at SS on average for each input group, the farthest
-  33 ps at SS (r07, worst-path record), inside the sign-off's 50 ps window.
-  Each input bit then closes hold with one delay cell at its pin, but for 25
-  bits that carry 2 to 4 (run r07 record); the inputs carry 419 hold cells in
-  all, against 1,160 in release 1.0. The output registers stand 5 to 7 ps
-  after the mean. A chip that balances its tree to the block's clock pin
+  the edge). The input registers capture ahead of that mean, by 10 to 13 ps
+  at FF and 18 to 23 ps at SS on average for each input group, the farthest
+  40 ps at SS (r13, worst-path record and sign-off's port skew), inside the
+  sign-off's 50 ps window. Each input bit then closes hold with one delay
+  cell at its pin, but for 36 ``clu_data`` bits that carry 2 or 3 (r13, hold
+  count); the inputs carry 449 hold cells in all, against 1,160 in release
+  1.0. The output registers stand 0 to 11 ps after the mean. A chip that balances its tree to the block's clock pin
   meets the budgets as written. A neighbour's real minimum clock-to-output
   (about 20 ps at FF for a register) would remove most of the input cells,
   and both teams must agree it before the block's constraints change.
@@ -110,9 +108,10 @@ C3. Port budgets
 
 C4. Clock insertion delay
   The clock pin sits on the notch wall at the inner corner. From the pin the
-  registers see the clock at 203 to 255 ps (mean 238 ps) at the slow corner
-  and at 123 to 160 ps (mean 144 ps) at the fast corner, and the SRAMs 22 to
-  58 ps before the registers that feed them (r07, clock tree check). The
+  registers see the clock at 170 to 229 ps (mean 212 ps) at the slow corner
+  and at 107 to 140 ps (mean 128 ps) at the fast corner, and the SRAMs 39 to
+  62 ps (SS) and 25 to 38 ps (FF) before the registers that feed them (r13,
+  clock tree check). The
   input registers are clocked ahead of the mean by branches of their own
   (contract C3). The chip's tree balances to the block's pin with these
   delays, which the timing models carry.
@@ -129,20 +128,20 @@ C6. Scan
   8 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en``
   high at 100 MHz. The ASAP7 scan flops have only an inverted output, so a
   chain with an odd number of flops inverts. The test controller must
-  expect these lengths and polarities (r11, scan flush on the final netlist
-  of release 1.3, whose 32 new flops joined chains 0 and 3 in runs of 16):
+  expect these lengths and polarities (r13, scan flush on the final netlist
+  of release 2.0; the spare flops are on no chain):
 
   =====  ======  =========
   chain  flops   output
   =====  ======  =========
-  0      1,137   inverted
-  1      1,122   true
-  2      1,121   inverted
-  3      1,138   true
-  4      1,122   true
-  5      1,121   inverted
-  6      1,122   true
-  7      1,122   true
+  0      1,125   inverted
+  1      1,126   true
+  2      1,125   inverted
+  3      1,126   true
+  4      1,126   true
+  5      1,125   inverted
+  6      1,126   true
+  7      1,126   true
   =====  ======  =========
 
   ``test_mode`` is not read inside the block. In functional mode ``scan_en``
@@ -155,9 +154,9 @@ C7. IR share
   the core to y = 126.64 um west of the notch wall (x = 123.66 um) and to
   69.74 um east of it, as the abstract's pin shapes give them. The chip
   connects to every strap. At the workload the block draws
-  71.4 mW, 102 mA on each rail, of which 16 memories draw 4.0 mA each (r11).
+  71.5 mW, 102 mA on each rail, of which 16 memories draw 4.0 mA each (r13).
   Fed over all its M9 straps, the block's own static drop is 1.30% on VDD
-  and 1.34% on VSS (r09, and r11 with the change of release 1.3), within its
+  and 1.34% on VSS (r09, r11 and r13), within its
   own bar of 2% (a goal of the sign-off configuration), so the chip's grid
   may drop up to 1.0% of the supply to the
   block's straps within the specification's 3% (1.66% on the figures of r09).
@@ -178,10 +177,42 @@ C8. What the abstract leaves out
   no arcs. The abstract carries no antenna figures. The block's own wire on a
   pin's layer that touches the pin, directly or through other pieces of
   signal width (0.05 um at most) within 1 um of it, is left out of the
-  obstructions (107 rectangles in r09), since a top router finds no access
+  obstructions (107 rectangles in r09 and r13), since a top router finds no access
   point on a pin that an obstruction abuts on its layer; with the grid of
   release 1.2 the wire into ``trk_data[10]`` jogs at the pin, which the rule
   of release 1.1 (a straight continuation only, 19 rectangles in r07) missed.
+
+C9. Spare cells
+  From release 2.0 the base layers hold 809 spare cells and 137
+  tie cells in 37 islands (design plan, section Spare cells; run
+  r13), so that a fix in the block can be made in metal and vias alone.
+  ``bolster_pfl_spares.csv`` lists every spare with its kind, cell, island,
+  place, orientation, the tie cell on its inputs and the island's nearest
+  tie cells; every name starts with ``spare_``, and the final netlist and
+  the GDS hold them as ordinary instances. Every spare input is tied low by
+  a ``TIELOx1`` of its island (tie nets ``spare_ISLAND_lo_N``), every output
+  is open, and the clocks of the spare flops and clock gates are tied low
+  too, so the spares take no clock power and stand outside the clock tree
+  and the scan chains. A chip-level change that uses spares takes each one
+  off its tie net, joins its inputs and output to the logic in metal, and
+  leaves the rest of the base layers as they are:
+
+  * a spare flop's clock joins the nearest leaf net of the clock gate whose
+    registers it joins (``clknet_*``), and the flop joins a scan chain
+    (``SI`` from the chain, ``QN`` to the next ``SI``, ``SE`` from the
+    nearest ``scan_en`` buffer); the ASAP7 scan flop gives only ``QN``, so a
+    spare inverter restores the polarity where it matters;
+  * a spare clock gate takes its clock from the net that feeds the gate that
+    it splits and ``scan_en`` on its test pin;
+  * a constant 1 comes from the island's ``TIEHIx1``, a 2:1 select from an
+    ``AO22x1`` with a spare inverter on the select, a hold fix from the
+    ``HB4xp67``;
+  * the change lists the spares it uses under ``used`` in
+    ``flow/spares.toml``, so the block's floorplan check holds them to the
+    rules of logic and reports the spares still free.
+
+  Every logic cell lies within 24.0 um (Manhattan) of an island that
+  holds every kind, against a bound of 30 um (run r13).
 
 Outline and pins
 ----------------

@@ -451,25 +451,20 @@ cycle before the acknowledge rises. A core reset never cuts a handshake
 (DR-6), and a write that meets a hardware update of the same status bit loses
 to it.
 
-Release 1.3 change
-------------------
+Minimum track pT
+----------------
 
-Release 1.3 adds ``LINK_PT_MIN`` (interface note, Registers): a track whose
-pT is below it takes no part in linking. The release 1.2 sources, constraints
-and flow stay as they are, and ``make`` still rebuilds release 1.2 byte for
-byte. The change is a set of patches (``eco/rtl.patch`` for the RTL,
-``eco/tests.patch`` for the model, bench and cases) applied to a copy under
-``build/eco1/``, and a scripted stage that brings the patched design's
-changed logic into the routed release 1.2 database.
+``LINK_PT_MIN`` (interface note, Registers; added in release 1.3): a track
+whose pT is below it takes no part in linking.
 
 Where the minimum is applied
   At the track return station, the one register stage between the track
   link copy and the tiles (``F + 11 + k`` for beat ``k``). A track below the
   minimum enters the tiles as a null track, so no pair unit links it, its
   linked pT is masked, its accumulator sums no share, and its result is 0.
-  The charged candidate comes from the track assembly copy, which the change
-  leaves alone. Both banks' pT are compared before the bank select, because
-  the select arrives late (DR-22).
+  The charged candidate comes from the track assembly copy, which the
+  minimum leaves alone. Both banks' pT are compared before the bank select,
+  because the select arrives late (DR-22).
 
 How the value gets there
   ``LINK_PT_MIN`` stands in the register map at the control port, at the
@@ -480,10 +475,9 @@ How the value gets there
   loads it on the same edge for beats 1 to 7, so a region uses one value:
   the one written at ``F + 10`` or earlier. At full rate the next region's
   beat 0 is at ``F + 19``, one edge after the last use of the copy. The
-  value crosses about 65 um north to south and 35 um east to west, which is
-  more than a third of the bounding box's height, so the bus plan has an
-  entry for it (``eco/bus_plan.toml``: no station, M2 to M7, at most three
-  repeaters a bit).
+  value crosses from the north edge of the west leg to the sequencer by the
+  track link memories, so the bus plan has an entry for it (no station, M2
+  to M7).
 
 Cells and timing
   32 scan flops (the register and its copy), four 16-bit compares, the copy's
@@ -493,33 +487,191 @@ Cells and timing
   register into the copy, and the read multiplexer into ``ctl_rdata``. No
   timing exception is added.
 
-The engineering change
-  ``make eco1-final`` synthesizes the patched copy with the release's
-  synthesis script. ``scripts/eco_cones.py`` compares the two synthesized
-  netlists end by end (register, clock gate and macro inputs, outputs): an
-  end whose logic differs in structure is changed if 196,608 simulated
-  patterns tell its values apart. Synthesis rebuilds unrelated logic
-  differently (about 2,200 ends differ in structure and not in value), so
-  structure alone would bring in thousands of gates. The changed ends are
-  the 32 new flops, ``ctl_rdata[15:0]`` and the station's two valid bits.
-  Their cones come from the patched netlist, down to registers, ports,
-  macros and nets that the layout holds with the same logic.
-  ``flow/eco_change.tcl`` then works on the release 1.2 final database: fill
-  out, the new cells and nets in, the changed register inputs moved, gates
-  left without load removed, the new flops placed among their clock gate's
-  registers and joined to its nearest leaf, stitched as two runs of 16 into
-  the nearest scan chains (an even run keeps a chain's polarity), every cell
-  of the start locked through placement and repair, repair with new cells
-  only, and the touched nets routed again globally and in detail. The
-  release's finishing script fills it and writes the GDS. The final netlist
-  is proved equal to the patched RTL by the equivalence job and by
-  sign-off.
+History
+  Release 1.3 took this as an engineering change on the routed release 1.2
+  database (its commit, named in the README's releases table, still builds
+  it). From release 2.0 it is part of the sources, and the block is laid out
+  with it from synthesis on.
 
-Targets of the change
-  The sign-off configuration ``signoff/bolster_pfl_eco1.toml`` includes the
-  locked limits, runs both modes on the patched design and keeps ports,
-  pins, pin order, outline, placement and clock tree frozen against the
-  rebuilt release 1.2 layout, with the removed gates and the new flops as
-  its only exceptions. Its goals come from the review's estimate of about
-  300 cells added, 90 removed and 480 nets routed again (design review,
-  release 1.3), at 1.5 times it, and no cell moved.
+Spare cells
+-----------
+
+From release 2.0 the base layers hold spare cells, so that a small
+functional fix after tape-out needs new masks for some metal and via layers
+only: the change connects spares that already stand in the rows. The spares
+are laid out with the block, before global placement, and nothing else in
+the flow uses them.
+
+What a change is likely to need
+  * The release 1.3 change, counted by kind in its synthesized cones (run
+    r11): 225 gates and 32 flops; 55 inverters, 64 AO32 and 54 OA332 (the
+    compare and the read multiplexer), 13 OAI21, 10 OR2, 8 OR3, 5 OA331, 4
+    AO21, 4 OA22, 3 AND3, 2 NAND2 and one each of OA21, OA222 and AO33. A
+    change of that size (a new register, its copy and four 16-bit compares)
+    is an all-layer change; spares cannot hold it.
+  * A fix in the control port or the sequencer: a missing qualifier on a
+    write or load enable, a wrong read case or a frame check term. One to
+    six two-input gates and inverters, sometimes a 2:1 select, and one or
+    two flops when the fix must be registered.
+  * A gated term in the normalization (the column sums and share dividers),
+    the accumulators or the candidate assembly: a bit or a few bits forced
+    or held by a new condition, one AND-OR level a bit (NAND or NOR and an
+    inverter, or an AOI/OAI), or a 2:1 select a bit, 4 to 16 gates in one
+    place.
+  * A timing fix on a path that a change lengthens: a buffer or an inverter
+    pair, in two drives.
+
+Kinds
+  All spares are RVT, the design's default flavour, so they add little
+  leakage. The flop is ``SDFHx1``, the kind that every register of the
+  design becomes at the scan swap, and the clock gate ``ICGx1``, the kind
+  behind ``clock_gate``. The kit has no multiplexer cell; a 2:1 select is an
+  ``AO22x1`` with one spare inverter for the select. ``XOR2x2`` is the XOR
+  that synthesis uses most. AND, OR and the wider AND-OR gates of the
+  release 1.3 cones are built from NAND, NOR, AOI21 and OAI21 with
+  inverters. The ``HB4xp67`` delay cell closes a hold miss that a change
+  brings, as it does at the input pins, and the ``TIEHIx1`` gives a change
+  a constant 1, which the tie-low cells cannot.
+
+  ==========  =======================  =======  =====  =========================================
+  kind        cell                     lattice  dense  for
+  ==========  =======================  =======  =====  =========================================
+  ``inv_x1``  ``INVx1_ASAP7_75t_R``    2        4      polarity, the select of a mux, AND and OR
+  ``inv_x3``  ``INVx3_ASAP7_75t_R``    1        1      a stronger inverter
+  ``buf_x2``  ``BUFx2_ASAP7_75t_R``    1        1      a repeater
+  ``buf_x4``  ``BUFx4_ASAP7_75t_R``    1        1      a longer or wider net
+  ``nand2``   ``NAND2x1_ASAP7_75t_R``  2        3      AND terms, enables
+  ``nor2``    ``NOR2x1_ASAP7_75t_R``   2        3      OR terms, clears
+  ``aoi21``   ``AOI21x1_ASAP7_75t_R``  1        2      AND-OR in one level
+  ``oai21``   ``OAI21x1_ASAP7_75t_R``  1        2      OR-AND in one level
+  ``xor2``    ``XOR2x2_ASAP7_75t_R``   1        2      a compare or parity bit
+  ``mux2``    ``AO22x1_ASAP7_75t_R``   1        4      a 2:1 select
+  ``delay``   ``HB4xp67_ASAP7_75t_R``  1        1      a hold fix (43 ps at FF)
+  ``flop``    ``SDFHx1_ASAP7_75t_R``   2        3      a registered fix or a pipeline stage
+  ``cgate``   ``ICGx1_ASAP7_75t_R``    1        1      a new or split clock enable
+  ``tie_hi``  ``TIEHIx1_ASAP7_75t_R``  1        1      a constant 1 (a revision bit)
+  ==========  =======================  =======  =====  =========================================
+
+  Each island's inputs are tied low by its own ``TIELOx1_ASAP7_75t_R``
+  cells, at most 16 inputs to a tie cell, and every output is left open. A
+  tied-low NAND or NOR has a constant output and draws no crowbar current.
+  The spares enter every sign-off check as what they are (cells of the
+  final netlist with constant inputs and open outputs), and the sign-off
+  configuration needs no entry for them.
+
+  The spare flop's clock is tied low like its other inputs. It then takes no
+  clock power and stays out of the clock tree, whose builder would otherwise
+  treat it as a sink and place leaf buffers for it. A change that uses it
+  joins its clock to the nearest leaf net of the right clock gate (integration
+  notes, C9). The spare clock gate's clock is tied low the same way.
+
+Where the islands stand
+  An island is a compact group of every kind, about 4 um across. Dense
+  islands stand where changes are likeliest, by the units that the list
+  above names; a lattice covers the rest of the core. The targets are in
+  die coordinates, taken from where the units' cells stood in the first
+  layout of the release 2.0 sources, without spares. The sums and the
+  dividers do not stand at the grid centre: the dividers fill the southwest
+  of the west leg, and the column sums split between the west leg and the
+  south leg east of the track link memories.
+
+  =========  ===========  ===================================================================
+  island     target (um)  unit
+  =========  ===========  ===================================================================
+  ``ctl_w``  (70, 116)    register map (config_regs), west half
+  ``ctl_e``  (94, 116)    control port and its read multiplexer
+  ``seq_n``  (113, 54)    region sequencer: station valid bits and the minimum pT copy
+  ``seq_s``  (113, 38)    region sequencer: queue and restart
+  ``div_w``  (36, 30)     normalization: share dividers, west
+  ``div_e``  (54, 44)     normalization: share dividers, east
+  ``sum_w``  (60, 62)     normalization: column sums, west
+  ``sum_e``  (184, 30)    normalization: column sums, east of the track link memories
+  ``acc_s``  (88, 30)     accumulators: the tiles' share sums and result holds, south
+  ``acc_n``  (82, 50)     accumulators: the tiles' share sums and result holds, north
+  ``asm_w``  (98, 30)     candidate assembly: cluster candidates and selects
+  ``asm_c``  (161, 14)    candidate assembly: track products, between the assembly memories
+  ``asm_e``  (172, 34)    candidate assembly: high products and results
+  =========  ===========  ===================================================================
+
+  The lattice has rows every 24 um from the core's southwest corner (plus
+  10 um), islands every 48 um along a row, and alternate rows offset by 24
+  um, so that in open rows every spot lies within 24 um (Manhattan) of an
+  island. A lattice point inside a macro's keep-out or within 14 um of a
+  dense island is left out, and one within 6 um of the core's edge is moved
+  inward. Then, while a spot of the core outside the keep-outs (taken every
+  2 um) lies farther than 25 um from every island, an island is added at the
+  farthest spot. The 5 um between that and the 30 um bound cover an island's
+  own size and the distance from a target to the sites that its cells take.
+
+  ``flow/spares.toml`` holds this table, the kinds and the lattice, and
+  ``flow/spare_sites.py`` places the islands from it at the place stage,
+  after the port registers and before the first global placement: each
+  island's cells take the free sites nearest its target, widest first, away
+  from the macros' keep-outs and from the port registers (3 um along the
+  row, about two rows above and below), so no island stands in the port
+  register rows at the pins. The cells are FIXED and marked untouchable, and
+  so are the tie nets, so that no repair, resizing, buffering or
+  legalization moves or uses them; the clock tree's leaf buffers and repair
+  cells are legalized around them. Every script finds them by the prefix
+  ``spare_`` (instances ``spare_ISLAND_KIND_N``, tie nets
+  ``spare_ISLAND_lo_N``).
+
+Bounds
+  * Every logic cell within 30 um (Manhattan, cell centre to island centre)
+    of an island that holds every kind.
+  * Spare cell area, tie cells included, between 1% and 3% of release 1.3's
+    standard-cell area (6,784.4 um2, run r11).
+  * At least half of each dense unit's cells within 30 um of its own dense
+    islands.
+  * Utilization over the L, spares included, under the floorplan's ceiling
+    of 52%. As for every release, the ceiling counts the netlist's cells,
+    the taps, the spares and the macros; the cells that the tree and the
+    repairs insert are reported apart, with the figure that includes them.
+
+  The floorplan check (``make floorplan-check``, on the placed and the final
+  layout) reports the distance, the kinds of each island and the area share,
+  and fails outside these bounds, on an island that lacks a kind, on a
+  spare that is not FIXED, not of its kind's cell, not tied by its island's
+  tie cells or has a connected output, and on a tie cell with more than 16
+  inputs.
+
+What a change does with them
+  The change that first uses spares is a later release. It lists the spares
+  that it uses under ``used`` in ``flow/spares.toml``. The floorplan check
+  then holds them to the rules of logic and leaves them out of their
+  islands, so the distance and the kinds that it reports are those of the
+  spares still free. A used flop must join a scan chain (its ``SI`` from the
+  chain, ``QN`` to the next ``SI``, ``SE`` from ``scan_en``), and a used
+  clock gate takes ``scan_en`` on its test pin and its clock from the net
+  that feeds the gate that it splits, as every clock gate of the design
+  does. The change keeps the base layers: its sign-off compares it with the
+  release 2.0 final layout with ``base_layers`` frozen, and the release's
+  GDS digest (runs r13 and r14) shows that a clean build gives the layout
+  again.
+
+What the spares cannot do
+  * A per-bit change wider than about four bits in one place draws on more
+    than one island: a dense island holds four 2:1 selects, two XORs and
+    three NANDs and NORs. A 16-bit select is an all-layer change.
+  * A fix in a unit that is built 16 or 32 times (the track tiles and the
+    pair units, over half of the cells) needs a term in every copy. The
+    lattice holds about one island for each tile's area, so such a fix is
+    an all-layer change too.
+  * The ID register's version is a constant folded into the read
+    multiplexer by synthesis, so a metal-only release cannot change it. The
+    tie-high cell of every island gives a change a constant 1, and the next
+    RTL revision can take the version bits from tie cells.
+  * A spare adds a gate and up to 60 um of route to a path. At SS that is
+    about 40 ps, so a change fits on paths with that much setup slack; the
+    worst-path record of the release gives the slack by unit.
+
+Scan
+  Spare flops stay out of the 8 chains. The stitcher skips the prefix, and
+  the floorplan check names the spares as the only flops outside a chain
+  (a flop outside a chain that is no spare fails it, as does a spare on a
+  chain).
+
+Counts
+  Spares are not part of the planned size. Every cell count of the flow's
+  reports, the README and the run records gives the logic's cells and the
+  spares apart.

@@ -80,16 +80,16 @@ simulation together.
        both magnitudes and all sign combinations
      - 1,405
 
-Release 1.3 bench
------------------
+Minimum track pT
+----------------
 
-``eco/tests.patch`` gives the model the minimum and adds a generated case,
-``link_pt_min``, which the patched bench runs after ``config_race`` in the
-same run (``+test=config_race +then=link_pt_min``, a reset of 7 edges between
-them), so the bench keeps twelve runs. Every locked case's outputs come out of
-the patched model byte for byte, and only the ``ID`` reads in the inputs of
-``workload``, ``mixed_1`` and ``control`` expect version 2. The new case
-covers:
+Release 1.3 gave the model the minimum and added a generated case,
+``link_pt_min``, which the bench runs after ``config_race`` in the same run
+(``+test=config_race +then=link_pt_min``, a reset of 7 edges between them),
+so the bench keeps twelve runs. From release 2.0 these are the sources' own
+model, bench and cases. Every earlier case's outputs are unchanged, and only
+the ``ID`` reads in the inputs of ``workload``, ``mixed_1`` and ``control``
+expect version 2. The new case covers:
 
 * ``LINK_PT_MIN``'s reset value, read-back, bits [31:16] and ``ID``;
 * ``pt`` equal to the minimum links and one less does not, at all 16 track
@@ -107,21 +107,22 @@ covers:
   to the region sampled at ``k + 4``.
 
 The generator checks the case itself: each region links as intended, and each
-timed write lands in the region that the interface note gives. Ten faults
-planted in a copy of the patched RTL (``>`` for ``>=``, the minimum taken at
+timed write lands in the region that the interface note gives. For release
+1.3, ten faults planted in a copy of its RTL (``>`` for ``>=``, the minimum taken at
 beat 1, no copy, reset value 1, bits [31:16] not zero, a decode of address
 bits [2:0] only, no reset, write bit 0 dropped, the old ``ID``, a 15-bit
-compare) each made the run fail. On the patched RTL the sign-off command's
-coverage check gave 100% of lines (394) and branches (121) in runs r11 and
-r12, and its mutant check 27 of 30 and 20 of 20 in control logic. The survivors are the two of
+compare) each made the run fail. On that RTL the sign-off command's coverage
+check gave 100% of lines (394) and branches (121) in runs r11 and r12, and
+its mutant check 27 of 30 and 20 of 20 in control logic (run r13 in the
+table below gives release 2.0's figures, on the same RTL). The survivors are the two of
 release 1.2 named below, and the reset term of the copy's select, which only
 makes the copy known after reset: the copy is loaded at every region's beat
 0 before it is used, so no output depends on it, which the mutant check could
 not prove.
 
 The ``REGIONS`` counter's wrap has a bench of its own, ``tb/regions_wrap_tb.sv``
-(``make regions-wrap``, in CI), run on the release 1.2 RTL and on the patched
-copy. It deposits the counter to 0x1FFFFFFC and to 0xFFFFFFFC through the
+(``make regions-wrap``, in CI and in ``make signoff``), run on the RTL. It
+deposits the counter to 0x1FFFFFFC and to 0xFFFFFFFC through the
 hierarchy, says so in its log, and then drives 8 regions across bit 29 and
 across the wrap, reading ``REGIONS`` through the hub after each. In CI a copy
 of the RTL whose read holds bit 29 at 0 must fail it with its own finding, so
@@ -177,7 +178,10 @@ Other checks
   proof joins each copy to its original first, once it has found the same
   enable, test enable and clock on both; a copy with another enable stops it
   (a bad case in CI). On the final layout the sign-off command's equiv, rtl
-  and gatesim checks passed in runs r03 to r08.
+  and gatesim checks passed in runs r03 to r08, and again in r13 with the
+  spare cells in the netlist: their inputs are tied low and their outputs
+  open, and structure, equiv, rtl, constrained, crossings, gatesim and power
+  passed with no entry for them in the sign-off configuration.
 
 Known weaknesses
 ----------------
