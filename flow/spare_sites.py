@@ -20,21 +20,13 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from floorplan_check import inside  # noqa: E402
 from port_bounds import read_lef_sizes  # noqa: E402
 from port_sites import ORIENT, Rows, read_def  # noqa: E402
 
 PORT_KEEP_X_UM = 3.0  # sites kept free on each side of a port register
 PORT_KEEP_Y_UM = 1.1  # and above and below it (about two rows)
 ISLAND_LIMIT_UM = 14.0  # a cell with no free site this near its island's target stops the script
-
-
-def inside(polygon, x, y):
-    """Point in a rectilinear polygon (even-odd rule)."""
-    result = False
-    for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
-        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
-            result = not result
-    return result
 
 
 def lattice_points(plan, core, keepouts, dense):
