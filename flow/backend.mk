@@ -38,8 +38,9 @@ export PORT_REGISTER_WINDOW := 40  # ps
 export PORT_REGISTER_LIMIT := 50  # ps
 
 # TIMING REPAIR
-# The setup margin of 45 ps keeps the func slack at SS clear of the spread that a change of placement gives
-# (27 to 43 ps at a margin of 10 with and without the spare islands, 74 ps at 45), for 68 more cells.
+# The setup margin of 45 ps keeps the func slack at SS clear of the spread that a change of placement gives:
+# +27 to +43 ps at a margin of 10, with and without spare islands, and +74 ps at 45 for 68 more cells (trials
+# in the run r13 record).
 export SETUP_MARGIN := 45  # ps
 export HOLD_MARGIN := 12  # ps
 # Hold repair may also use the delay cells, which synthesis and the other repairs leave alone. One of them
