@@ -139,3 +139,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,784 final, 26,532 die
      - ``r12_release_1_3.rst``
+   * - r13
+     - 0ce7fda
+     - release 2.0: the release 1.3 change in the sources, 37 spare cell islands (809 spares, 137 tie cells), repairs aiming at 45 ps; clean ``make signoff`` with ``--record``, PASS
+     - +85.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,787 logic and 111 spares final, 26,532 die
+     - ``r13_release_2_0.rst``

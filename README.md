@@ -9,49 +9,51 @@ candidates. It also carries the regionizer's 137-bit stream to the next slice
 in exactly 3 cycles. The block is built flat in ASAP7 at 1.0 GHz on an
 L-shaped outline with 16 SRAM macros.
 
-![routed layout](runs/r11_final.png)
+![routed layout](runs/r13_final.png)
 
-The picture is the routed layout of release 1.3 from run r11: the release 1.2
-layout with the change's 272 cells added (the notch at the northeast holds the
-neighbouring regionizer; pins on the edges, the SRAMs labelled; the supply
-straps are hidden).
+The picture is the routed layout of release 2.0 from run r13, with the spare
+cell islands framed (the notch at the northeast holds the neighbouring
+regionizer; pins on the edges, the SRAMs labelled; the supply straps are
+hidden).
 
 ## Targets and results
 
-The design is signed off as release 1.3: `make signoff` from a clean
-checkout rebuilt release 1.2, signed it off, applied the release 1.3 change
-to its database and signed the changed layout off, with SIGNOFF PASS for both
-configurations and every own check passing, in run r11 (which wrote
+The design is signed off as release 2.0: `make signoff` from a clean
+checkout built it from the RTL to the GDS and the hand-off views, with SIGNOFF
+PASS and every own check passing, in run r13 (which wrote
 `runs/signoff.csv`) and again under the sign-off command's release bars in
-run r12 (release 1.3 below). The figures are those of the changed layout.
-Figures that rest on the SRAMs' typical-only timing views are estimates.
+run r14 (release 2.0 below). Figures that rest on the SRAMs' typical-only
+timing views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +56.6 ps worst slack | r11 |
-| hold at FF and SS, both modes | no violation | +7.5 ps worst (shift, FF), +7.6 ps in `func` at FF | r11 |
-| port registers against the mean clock arrival | within 50 ps at every corner | 31.4 ps at SS (sign-off's port skew) | r11 |
-| port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), under 5 um elsewhere but the notch floor | r11 |
-| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r11, bench `workload` |
-| region latency, last input beat to last candidate | 64 cycles at most | 47 | r11, bench `workload` |
-| feedthrough, port to port | exactly 3 cycles | 3 | r11, bench `workload` |
-| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.30% VDD, 1.34% VSS | r11 |
-| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%) | r09 (`make grid-share`); the change adds no supply shape |
-| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.4 mW in all | r11 |
-| utilization over the L | 48% at RTL freeze | 48.05% at freeze, 47.98% at the floorplan, ceiling 52% | r01, r05 |
-| SLVT share of cells | 25% at most | 0% | r11 (own check on the final netlist) |
-| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r11 |
-| cells | about 52,000 | 38,013 synthesized, 43,258 in the final layout | r11 |
-| change: cells moved, added, removed, nets routed again | 0; at most 450, 135, 720 (1.5 times the review's estimate) | 0; 272, 57, 575 | r11 |
-| change: ports, pins, pin order, outline, placement, clock tree | as release 1.2 but for the listed exceptions | unchanged, 57 removed gates and 32 new flops excepted | r11 |
-| coverage, lines and branches | 90% | 100%, 100% | r11 |
-| mutants caught | 85%, 70% in control | 90.0%, 100% | r11 |
-| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r11 |
+| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +85.5 ps worst slack (`func`), +416.9 ps (`shift`) | r13 |
+| hold at FF and SS, both modes | no violation | +8.5 ps worst, at FF in both modes | r13 |
+| margin against release 1.3 | `func` setup at SS and hold at FF within 15 ps of r11's +56.6, +7.6 and +7.5 ps | +85.5, +8.5 and +8.5 ps | r13 |
+| port registers against the mean clock arrival | within 50 ps at every corner | 40.3 ps at SS (sign-off's port skew) | r13 |
+| port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), under 5 um elsewhere but the notch floor | r13 |
+| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r13, bench `workload` |
+| region latency, last input beat to last candidate | 64 cycles at most | 47 | r13, bench `workload` |
+| feedthrough, port to port | exactly 3 cycles | 3 | r13, bench `workload` |
+| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.30% VDD, 1.34% VSS | r13 |
+| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%) | r13 (`make grid-share`) |
+| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.5 mW in all | r13 |
+| utilization over the L | 48% at RTL freeze, 52% ceiling | 48.05% at freeze; 48.98% in the final layout with the spares, 51.25% with the cells that the tree and repairs insert | r01, r13 |
+| spare cells: reach | every logic cell within 30 um of an island with every kind | 24.0 um, 37 islands with all 14 kinds | r13 (floorplan check) |
+| spare cells: area | 1% to 3% of release 1.3's cell area (6,784.4 um2) | 111.2 um2, 1.64% (809 spares, 137 tie cells) | r13 (floorplan check) |
+| SLVT share of cells | 25% at most | 0% | r13 (own check on the final netlist) |
+| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r13 |
+| cells | about 52,000 | 38,013 synthesized, 43,385 logic cells in the final layout, spares apart | r13 |
+| coverage, lines and branches | 90% | 100%, 100% | r13 |
+| mutants caught | 85%, 70% in control | 90.0%, 100% | r13 |
+| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r13 |
 | `ALIGN_ERRORS` saturation | holds at 0xFFFF | holds after 66,135 errors | own run, CI |
-| `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values, on both releases' RTL | own run, CI |
+| `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values | r13, CI |
 
-RTL freeze: the RTL is frozen at commit e70f353, the last change that a
-report asked for. At its measured cell area (5,579 um2 of cells, 654 um2
+RTL freeze: the RTL was frozen at commit e70f353, the last change that a
+report asked for. The one RTL change since is `LINK_PT_MIN`, which the
+release 1.3 change request asked for; it entered the sources at commit
+abda7bc for release 2.0. At its measured cell area (5,579 um2 of cells, 654 um2
 added by scan, 99 um2 of taps and 3,434 um2 of macros), 48% utilization over
 the L gave a core of 20,324 um2 in a 206.01 x 128.79 um bounding box
 (26,532 um2), with the notch corner at (123.66, 70.74) um. That outline, the
@@ -75,19 +77,85 @@ commit that adds its documents. The repository keeps no tags.
 Release 1.0 stays buildable from its commit: `make final` of a fresh
 checkout of 5bcf21e rebuilt its GDS byte for byte (see the r08 record), and
 so did release 1.1 from a fresh checkout of ceb0d09 (see the r10 record).
-Release 1.2 is rebuilt byte for byte by every `make signoff` from release 1.3
-on, which holds its GDS to the digest of r09 and r10.
+Release 1.2 was rebuilt byte for byte by every `make signoff` of release
+1.3, and a fresh checkout of b695c5d still builds release 1.3's GDS byte for
+byte (see the r13 record).
+
+## Release 2.0
+
+Release 2.0 is an all-layer revision: the release 1.3 change is part of the
+sources, and the block is laid out again on its frozen outline, macro slots
+and pins with spare cells in its base layers, so that the next functional
+fix can be a metal-only change. Its figures come from run r13 and the
+release run r14 (`runs/r13_release_2_0.rst`, `runs/r14_release_2_0.rst`);
+the design is in the design plan (sections Minimum track pT and Spare cells)
+and the review of the spare plan in the design review (DR-24 to DR-35).
+
+Changed:
+
+- The release 1.3 patches are applied to the RTL, model, bench and cases,
+  which now equal the locked files; the RTL is release 1.3's, and `ID` reads
+  0x50460202. The patches, the change's make stages and its sign-off
+  configuration have left the main line.
+- Spare cells: 37 islands of 14 kinds (two-input NAND and NOR, inverters and
+  buffers in two drives, AOI21, OAI21, XOR2, an AO22 as a 2:1 select, a
+  delay cell, the design's scan flop and clock gate, and a tie-high cell),
+  13 dense islands by the register map, the control port, the sequencer,
+  the dividers, the column sums, the accumulators and the assembly, and a
+  lattice over the rest. `flow/spares.toml` holds the plan, and
+  `flow/spare_sites.py` places the islands before global placement, FIXED
+  and untouchable, with their inputs tied low (clocks too) and outputs open.
+  The spare flops stay out of the scan chains.
+- The floorplan check reports every island's kinds, the farthest logic cell
+  from a full island, each dense unit's share within reach and the spares'
+  area, and fails outside the plan's bounds; six bad cases run in CI.
+- `make handoff` writes `bolster_pfl_spares.csv` (instance, kind, cell,
+  island, place, tie cells), and the integration notes (C9) say how a
+  chip-level change uses the spares. The picture frames the islands.
+- Every cell count gives the spares apart: the final report, the Vt mix, the
+  clock tree check (their tied clocks are left out) and the records.
+  `make spare-power` gives their part of the power.
+- The repairs aim at 45 ps of setup margin, where 10 ps let the `func` slack
+  move between +27 and +43 ps with the placement.
+- The bus plan has entries for the two buses that the new placement
+  stretches past a third of the outline, and the chip trial's moved-pin bad
+  case accepts the router's stop on that pin.
+
+Closed in this release:
+
+- Spare cells in the base layers, within their bounds: 24.0 um of 30, 1.64%
+  of the area.
+- Every target of release 1.3 holds on the new layout, with `func` setup at
+  SS at +85.5 ps (r11 +56.6) and hold at FF at +8.5 ps (r11 +7.6 and +7.5).
+- The trk inputs now carry exactly one hold cell a bit.
+
+Open, none of them a missed target, so there is no `signoff/pending`:
+
+- 36 `clu_data` bits carry two or three hold cells (14 and `clu_first` in
+  r11), and the inputs 449 in all against 422.
+- The port registers stand up to 40.3 ps from the mean clock arrival at SS
+  (r11 31.4 ps), inside the 50 ps window.
+- No change uses a spare yet, so the rules for used spares are tried only on
+  the bad cases. A fix in a unit built 16 or 32 times, or a per-bit change
+  wider than about four bits in one place, stays an all-layer change, and
+  the ID's version cannot change in metal until the next RTL revision.
+- Everything left open by releases 1.3, 1.2 and 1.1 below stays open. The
+  sign-off mutant check's survivors are those of r11 (`ctl_rdata[29]`, which
+  the wrap bench catches, the track link address bit and the copy select's
+  reset term).
 
 ## Release 1.3
 
-Release 1.3 adds a programmable minimum track pT for linking, as an
-engineering change on the release 1.2 database. The release 1.2 RTL,
-constraints and flow are unchanged and still build release 1.2 byte for
-byte; the change is the patches in `eco/` and a scripted stage on that
-database. Its figures come from run r11 and the release run r12
-(`runs/r11_release_1_3_change.rst`, `runs/r12_release_1_3.rst`); the design is
-in the design plan (section Release 1.3 change) and its review in the design
-review (DR-15 to DR-23).
+Release 1.3 added a programmable minimum track pT for linking, as an
+engineering change on the release 1.2 database: the patches of the RTL and
+of the model, bench and cases, and a scripted stage that brought the changed
+logic into the routed release 1.2 layout with every cell of the start
+locked. Its figures come from run r11 and the release run r12
+(`runs/r11_release_1_3_change.rst`, `runs/r12_release_1_3.rst`); the review
+of the change is in the design review (DR-15 to DR-23). Release 2.0 takes
+the change into the sources, and the patches, the change's stages and its
+sign-off configuration have left the main line; a fresh checkout of b695c5d
+still builds the change's GDS byte for byte (see the r13 record).
 
 Changed:
 
@@ -99,43 +167,14 @@ Changed:
 - The minimum is applied at the track return station, where both banks' pT
   are compared before the bank select; a copy on the station's clock gate
   keeps the region's value for beats 1 to 7, and the register takes the
-  control port's read data gate. 32 new scan flops, stitched as two runs of
-  16 into chains 0 and 3 (1,137 and 1,138 flops; an even run keeps their
-  polarity).
-- `make eco1-final` applies `eco/rtl.patch` and `eco/tests.patch` to a copy
-  under `build/eco1/`, synthesizes it with the release's script, finds the
-  changed registers by simulating both synthesized netlists
-  (`scripts/eco_cones.py`), and brings their cones into the release 1.2 final
-  database with every cell of the start locked (`flow/eco_change.tcl`); the
-  release's finishing script then fills it and writes the GDS.
-  `make eco1-eqcheck` proves the final netlist equal to the patched RTL.
-- `signoff/bolster_pfl_eco1.toml` signs the change off: the locked limits,
-  both modes, the patched design, the 2% drop goal, a `[frozen]` table
-  against the rebuilt release 1.2 layout and goals on the frozen figures.
-- The patched bench runs a generated `link_pt_min` case after `config_race`;
-  `make regions-wrap` counts `REGIONS` across bit 29 and the wrap from
-  deposited values on both releases' RTL. CI signs off the change's sources.
-- `make signoff` builds and signs off both releases and writes the hand-off
-  views from the changed layout; the LEF's pin table is unchanged.
+  control port's read data gate (design plan, section Minimum track pT).
+- The frozen figures of the change: no cell moved, 272 added, 57 removed and
+  575 nets routed again, against goals of 0, 450, 135 and 720.
 
 Closed in this release:
 
 - The `ctl_rdata[29]` survivor is caught by the wrap bench (and its bit-29
   mutant must fail it in CI), and the wrap of `REGIONS` is tested.
-
-Open, none of them a missed target, so there is no `signoff/pending`:
-
-- The sign-off command's mutant check cannot take the wrap bench (its mutated
-  design has no hierarchy to deposit into), so `ctl_rdata[29]` still counts
-  as a survivor there, with the track link address bit and the copy select's
-  reset term, whose only effect is a known copy after reset.
-- The changed registers are found by simulation, not proof; the proof is that
-  of the whole final netlist against the patched RTL.
-- Wire length rose by 2.7% (268,522 to 275,733 um): 5,299 um lie in the 272
-  new nets, most in the minimum's 16 bits from the control port to the
-  station and in the select and compare nets of 55 to 75 um, and 2,137 um
-  more on the 291 existing nets that gained or lost a pin.
-- Everything left open by releases 1.2 and 1.1 below stays open.
 
 ## Release 1.2
 
@@ -273,10 +312,9 @@ Open, none of them a missed target, so there is no `signoff/pending`:
 | `tb/` | the self-checking testbench, the hub model, the four-state reset, saturation and scan flush benches and the macro models |
 | `tests/cases/` | generated bench cases and bad inputs for the project's own checks |
 | `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
-| `flow/` | the frozen outline, macro slots and pins, and the floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing, hand-off and chip-trial stages |
-| `scripts/` | the project's own checks (Vt mix, floorplan and port registers, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record), the supply grid's records (drop by parts with drop maps, tracks under the grid) and the netlist comparison of an engineering change |
-| `eco/` | the release 1.3 change: the patches of the RTL and of the model, bench and cases, its make stages and its bus plan entries |
-| `signoff/` | the sign-off configurations of release 1.2 and of the release 1.3 change, and the locked limits (a pending list stands here while a target is missed) |
+| `flow/` | the frozen outline, macro slots and pins, the spare cell plan (`spares.toml`), and the floorplan, power grid, scan, placement with the spare islands, clock tree, routing, ECO, finishing, hand-off and chip-trial stages |
+| `scripts/` | the project's own checks (Vt mix, floorplan with port registers and spare islands, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record), the supply grid's records (drop by parts with drop maps, tracks under the grid) and the hand-off table of spare cells |
+| `signoff/` | the sign-off configuration and the locked limits (a pending list stands here while a target is missed) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | the runs table and a record of each run that decided something |
 
@@ -286,30 +324,25 @@ The test command is `make ci`. It checks the model and the committed cases,
 runs the sign-off command on the sources (lock, design, bench, coverage and
 mutants), the four-state reset run, the `ALIGN_ERRORS` saturation run and its
 bad case, the flow through global placement at the frozen outline with the
-equivalence proof, the early sign-off check and the floorplan check, the scan
-flush on the placed netlist, and each own check against its bad inputs, then
-applies the release 1.3 patches to a copy and runs the sign-off command on the
-change's sources (lock, design, bench), a copy of the sources that the patches
-must refuse, and the `REGIONS` wrap bench with its bad case. It takes about
-seven minutes. `.ci/run` installs what it needs, among it the
+spare islands and the equivalence proof, the early sign-off check and the
+floorplan check, the scan flush on the placed netlist, each own check
+against its bad inputs, and the `REGIONS` wrap bench with its bad case. It
+takes about seven minutes. `.ci/run` installs what it needs, among it the
 distribution's numpy and scipy, with which the grid's drop analysis solves
 its network.
 
-`make signoff` rebuilds release 1.2 from the RTL to the GDS, holds the GDS to
-its digest and runs the whole sign-off command on it. It then applies the
-release 1.3 change to that database (`make eco1-final`), proves its netlist
-equal to the patched RTL (`make eco1-eqcheck`), runs the `REGIONS` wrap bench,
-writes the hand-off views (`build/handoff/`) from the changed layout with the
-chip-level trial of the abstract, and runs the whole sign-off command on the
-change's configuration and then the project's own steps on the changed
-layout:
-the worst-path record, the four-state reset run, the scan flush, the clock
-tree, the bus plan against its hand-written plan, the count of hold cells on
-the inputs, the Vt mix, the floorplan check on the placed and the final
-layout, the hand-off and chip-trial checks against their bad inputs, the
-grid's drop by parts (`make ir-parts`, on the sign-off run's power) and the
-tracks under the grid (`make grid-share`). It takes about 45 minutes, most
-of it in the two runs of the sign-off command.
+`make signoff` rebuilds the design from the RTL to the GDS and the hand-off
+views (`build/handoff/`, with the chip-level trial of the abstract and the
+spare cell table), then runs the whole sign-off command and the project's own
+steps on the final layout: the worst-path record, the four-state reset run,
+the scan flush, the clock tree, the bus plan against its hand-written plan,
+the count of hold cells on the inputs, the Vt mix, the floorplan check (port
+registers and spare islands) on the placed and the final layout, the
+hand-off and chip-trial checks against their bad inputs, the grid's drop by
+parts (`make ir-parts`, on the sign-off run's power), the tracks under the
+grid (`make grid-share`), the `REGIONS` wrap bench and the spares' part of
+the power (`make spare-power`). It takes about 35 minutes (1,986 s in r13),
+most of it in the sign-off command.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs the design off. The synthesis, layout, simulation and
