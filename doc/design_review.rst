@@ -234,8 +234,8 @@ testbench run, the flow step or the sign-off check that covers each.
        mostly high, or a small number), which meets every address decode;
        the final netlist is proved equal to the patched RTL, which would fail
        on a missed end. The interface note's claim now excepts ``ID``.
-     - ``make eco1-eqcheck`` (the equivalence job) and sign-off ``equiv`` on
-       the changed layout
+     - the equivalence proof of the changed layout's netlist against the
+       patched RTL (run r11) and sign-off ``equiv`` on the changed layout
    * - DR-18
      - medium
      - A track that is null on the link side but valid on the assembly side
