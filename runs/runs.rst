@@ -149,3 +149,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,787 logic and 111 spares final, 26,532 die
      - ``r13_release_2_0.rst``
+   * - r14
+     - 8e6570a
+     - release 2.0, clean ``make signoff`` with ``--release``, PASS, GDS byte for byte that of r13
+     - +85.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,787 logic and 111 spares final, 26,532 die
+     - ``r14_release_2_0.rst``
