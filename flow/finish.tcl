@@ -8,6 +8,16 @@ read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# SPARE ISLANDS
+# The free sites inside their outlines were blocked for other cells since placement, and take fill now.
+# The flow makes no other placement blockage.
+set removed 0
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+  incr removed
+}
+puts "finish: $removed placement blockages inside the spare islands removed"
+
 # FILL
 # Plain fillers of the three Vt close every gap, each beside cells of its own Vt. Decaps are left out,
 # since their metal could break spacing to the wires that are already routed.

@@ -7,7 +7,8 @@ free sites nearest its target, widest first, so that an island stands as a compa
 are then split into groups of at most tie_fanout, nearest together, and each group gets a tie cell at its
 centre. Sites held by a placed cell, a macro's keep-out or the rows of a port register's neighbourhood are
 not used. The Tcl creates every instance and tie net, places each cell FIXED and sets it and its net
-untouchable, so that no later stage moves, resizes or buffers them.
+untouchable, so that no later stage moves, resizes or buffers them, and puts placement blockages on the
+free sites inside each island's outline, which the finishing stage removes before fill.
 """
 
 import argparse
@@ -198,6 +199,29 @@ def main():
             for _, _, cell, pin in tie["members"]:
                 lines.append(f"[[$block findInst {tcl_name(cell['name'])}] findITerm {pin}] connect $net")
                 cell.setdefault("ties", set()).add(tie["net"])
+        # The free sites inside the island's outline are blocked for other cells until fill, so that no
+        # leaf buffer or repair cell is legalized into a gap between its cells.
+        x0 = min(cell["x"] for cell in placed_cells + ties)
+        y0 = min(cell["y"] for cell in placed_cells + ties)
+        x1 = max(cell["x"] + round(sizes[cell["master"]][0] * dbu) for cell in placed_cells + ties)
+        y1 = max(cell["y"] + height for cell in placed_cells + ties)
+        for row in grid.rows:
+            if not y0 <= row["y"] < y1:
+                continue
+            first = max(0, (x0 - row["x"]) // row["step"])
+            last = min(row["count"], -(-(x1 - row["x"]) // row["step"]))
+            site = first
+            while site < last:
+                if row["free"][site]:
+                    site += 1
+                    continue
+                end = site
+                while end < last and not row["free"][end]:
+                    row["free"][end] = 1
+                    end += 1
+                lines.append(f"odb::dbBlockage_create $block {row['x'] + site * row['step']} {row['y']} "
+                             f"{row['x'] + end * row['step']} {row['y'] + height}")
+                site = end
         for cell in placed_cells + ties:
             net = cell["net"] if cell["kind"] == "tie" else ",".join(sorted(cell.get("ties", ())))
             report.append("\t".join([island["name"], island["set"], cell["name"], cell["kind"], cell["master"],
