@@ -69,7 +69,8 @@ source-signoff:
 # registers of trk_data[5] and cand_data[0] moved 30 um inward from their pins. The spare checks must fail
 # on an island whose NAND gates are renamed as NOR gates; on a reach of 5 um, an area base that puts the
 # spares at 10% and a unit share of 99%; on a clock gate and a flop listed as used, which leaves their island
-# without a clock gate and the flop outside the chains; on a spare flop's clock taken off its tie; and when
+# without a clock gate and the flop outside the chains; on a spare flop's clock taken off its tie; on a spare
+# moved beside a port register; and when
 # the spares' prefix is another, so that their flops count as flops outside the chains. The floorplan
 # itself must stop on a utilization ceiling set below the netlist's.
 FLOORPLAN_CHECK_LEFS := $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
@@ -129,6 +130,15 @@ own-checks-fail:
 	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/spare_clock_open.def --settings flow/flow.mk \
 	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/spare_clock_open.txt
 	grep -q '^FAIL: 1 spare inputs are not tied by their island.s tie cell' $(BAD_DIR)/spare_clock_open.txt
+	awk '$$2 == "assembly.cand_data\\[0\\]$$_DFF_P_" { x = $$(NF - 4); y = $$(NF - 3) } \
+	    { lines[NR] = $$0 } END { for (i = 1; i <= NR; i++) { $$0 = lines[i]; \
+	        if ($$2 == "spare_l00_inv_x1_0") { $$(NF - 4) = x + 1000; $$(NF - 3) = y; $$0 = "    " $$0 } print } }' \
+	    $(PLACE_DEF) > $(BAD_DIR)/spare_at_port.def
+	! cmp -s $(PLACE_DEF) $(BAD_DIR)/spare_at_port.def
+	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/spare_at_port.def --settings flow/flow.mk \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/spare_at_port.txt
+	grep -q "^FAIL: 1 spares stand in a port register's keep-out: \['spare_l00_inv_x1_0 by assembly.cand_data\[" \
+	    $(BAD_DIR)/spare_at_port.txt
 	sed 's/^export SPARE_PREFIX := .*/export SPARE_PREFIX := spare_x_/' flow/flow.mk > $(BAD_DIR)/flow_other_prefix.mk
 	! cmp -s flow/flow.mk $(BAD_DIR)/flow_other_prefix.mk
 	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings $(BAD_DIR)/flow_other_prefix.mk \

@@ -133,10 +133,14 @@ def read_def(path):
     design["pins"] = pins
 
     nets = {}
+    clock_nets = set()
     for item in section(text, "NETS"):
         name = re.match(r"\s*- (\S+)", item).group(1).replace("\\", "")
         nets[name] = [(a.replace("\\", ""), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])]
+        if "+ USE CLOCK" in item:
+            clock_nets.add(name)
     design["nets"] = nets
+    design["clock_nets"] = clock_nets
     return design
 
 
@@ -592,6 +596,7 @@ def check_port_registers(design, settings, sizes, directions, def_file, frozen, 
             out.write("edge\tport\tdirection\tregister\tdistance_um\tbound_um\n")
             for edge, name, direction, register, distance, bound in rows:
                 out.write(f"{edge}\t{name}\t{direction}\t{register}\t{distance:.3f}\t{bound:g}\n")
+    return {row[3] for row in rows}
 
 
 def inside(polygon, x, y):
@@ -603,7 +608,12 @@ def inside(polygon, x, y):
     return result
 
 
-def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, check):
+# Sites kept free around a port register by the spare placement (flow/spare_sites.py)
+PORT_KEEP_X_UM = 3.0
+PORT_KEEP_Y_UM = 1.1
+
+
+def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, check, port_registers=()):
     """Spare islands: every kind in every island, tied inputs, open outputs, FIXED and of their kind's master,
     every logic cell within reach of an island, and the spares' area share within its bounds."""
     with open(plan_file, "rb") as text:
@@ -680,6 +690,48 @@ def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, ch
             fanout[net] = len(pins) - 1
     check.expect(max(fanout.values(), default=0) <= plan["tie_fanout"],
                  f"a spare tie cell drives {max(fanout.values(), default=0)} inputs, more than {plan['tie_fanout']}")
+
+    # Clear of the port registers' keep-out, and no clock buffer inside an island's outline.
+    def box(name):
+        component = components[name]
+        w, h = sizes[component["master"]]
+        if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+            w, h = h, w
+        return component["x"] / dbu, component["y"] / dbu, component["x"] / dbu + w, component["y"] / dbu + h
+
+    keepouts = []
+    for register in port_registers:
+        if register in components and components[register]["x"] is not None:
+            x0, y0, x1, y1 = box(register)
+            keepouts.append((x0 - PORT_KEEP_X_UM, y0 - PORT_KEEP_Y_UM, x1 + PORT_KEEP_X_UM, y1 + PORT_KEEP_Y_UM, register))
+    crowded = {}
+    for entry in islands.values():
+        for name in entry["names"]:
+            x0, y0, x1, y1 = box(name)
+            for kx0, ky0, kx1, ky1, register in sorted(keepouts, key=lambda k: k[4]):
+                if x0 < kx1 and kx0 < x1 and y0 < ky1 and ky0 < y1:
+                    crowded.setdefault(name, register)
+    first = [f"{name} by {register}" for name, register in sorted(crowded.items())[:3]]
+    check.expect(not crowded, f"{len(crowded)} spares stand in a port register's keep-out: {first}")
+    clock_buffers = set()
+    for net in design["clock_nets"]:
+        for instance, pin in design["nets"][net]:
+            if instance in components and pin == "Y" and components[instance]["master"].startswith(BUFFERS + INVERTERS):
+                clock_buffers.add(instance)
+    inside_islands = []
+    nearest = (float("inf"), None, None)
+    for island, entry in islands.items():
+        boxes = [box(name) for name in entry["names"]]
+        ix0, iy0 = min(b[0] for b in boxes), min(b[1] for b in boxes)
+        ix1, iy1 = max(b[2] for b in boxes), max(b[3] for b in boxes)
+        for buffer in clock_buffers:
+            x, y = centre(components[buffer])
+            if ix0 < x < ix1 and iy0 < y < iy1:
+                inside_islands.append(f"{buffer} in {island}")
+            distance = max(ix0 - x, 0, x - ix1) + max(iy0 - y, 0, y - iy1)
+            if distance < nearest[0]:
+                nearest = (distance, buffer, island)
+    check.expect(not inside_islands, f"{len(inside_islands)} clock buffers stand inside an island: {inside_islands[:3]}")
 
     # Every kind in every island.
     full = []
@@ -765,6 +817,11 @@ def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, ch
                                                   if outside_core else ""))
     for line in unit_lines:
         print(line)
+    if clock_buffers:
+        print(f"             nearest of {len(clock_buffers)} clock buffers to an island's outline: {nearest[0]:.1f} um "
+              f"({nearest[1]}, island {nearest[2]}); {len(inside_islands)} inside one")
+    print(f"             port register keep-outs ({PORT_KEEP_X_UM:g} um along the row, {PORT_KEEP_Y_UM:g} um across) "
+          f"around {len(keepouts)} registers: {len(crowded)} spares inside")
     if used:
         print(f"             {len(used)} spares in use, held as logic: {', '.join(sorted(used))}")
     if report:
@@ -813,10 +870,11 @@ def main():
             spare_plan = tomllib.load(text)
         check_chains(design, settings, check, spare_plan)
         frozen_files = (args.outline or settings["FROZEN_OUTLINE"], args.pins or settings["FROZEN_PINS"])
-        check_port_registers(design, settings, sizes, read_lef_directions(args.lef), args.def_file, frozen_files,
-                             args.bounds or settings["PORT_BOUNDS"], args.port_report, check)
+        port_registers = check_port_registers(design, settings, sizes, read_lef_directions(args.lef), args.def_file,
+                                              frozen_files, args.bounds or settings["PORT_BOUNDS"], args.port_report,
+                                              check)
         check_spares(design, settings, sizes, read_lef_spacers(args.lef), frozen, args.spares or settings["SPARE_PLAN"],
-                     args.spare_report, check)
+                     args.spare_report, check, port_registers)
         check_layers(settings, check)
     except (OSError, KeyError, ValueError, AttributeError, tomllib.TOMLDecodeError) as error:
         check.failures.append(f"could not check: {error!r}")
