@@ -38,3 +38,8 @@ and the chip-level trial joined all 276 notch pins in all three cases. CI
 The margins against release 1.3 hold: ``func`` setup at SS +85.5 ps against
 +56.6 ps, hold at FF +8.5 ps against +7.6 ps (``func``) and +7.5 ps
 (``shift``).
+
+Later: the floorplan check that release 2.0 then gained fails on this
+layout, since three clock buffers stand inside spare islands (design review,
+DR-36). Runs r15 and r16 lay release 2.0 out again and sign it off; this
+layout is superseded.

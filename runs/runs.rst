@@ -159,3 +159,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,787 logic and 111 spares final, 26,532 die
      - ``r14_release_2_0.rst``
+   * - r15
+     - 65fe704
+     - release 2.0 laid out again with the free sites inside the islands blocked until fill, so no clock buffer stands among the spares; clean ``make signoff`` with ``--record``, PASS
+     - +74.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 6,768 logic and 111 spares final, 26,532 die
+     - ``r15_release_2_0.rst``

@@ -3,20 +3,20 @@ bolster_pfl,bench_feedthrough_cycles,3
 bolster_pfl,bench_link_columns,2
 bolster_pfl,bench_region_interval_cycles,8
 bolster_pfl,bench_region_latency_cycles,47
-bolster_pfl,cell_area_um2,6897.8
+bolster_pfl,cell_area_um2,6879.44
 bolster_pfl,core_area_um2,25104.4
 bolster_pfl,die_area_um2,26532
 bolster_pfl,excepted_endpoints,504
 bolster_pfl,exceptions,10
-bolster_pfl,hold_slack_ns,0.008463
+bolster_pfl,hold_slack_ns,0.003754
 bolster_pfl,max_delays_ns,1
 bolster_pfl,period_ns,1
-bolster_pfl,power_mw,71.497
+bolster_pfl,power_mw,71.1108
 bolster_pfl,region_throughput,16
-bolster_pfl,setup_slack_ns,0.085488
+bolster_pfl,setup_slack_ns,0.07412
 bolster_pfl,synth_cells,38013
 bolster_pfl,timed_endpoints,39124
-bolster_pfl,wire_length_um,272989
+bolster_pfl,wire_length_um,272068
 bolster_pfl_eco1,bench_feedthrough_cycles,3
 bolster_pfl_eco1,bench_link_columns,2
 bolster_pfl_eco1,bench_region_interval_cycles,8
