@@ -300,8 +300,9 @@ Release 2.0 spare cells
 The plan's Spare cells section was reviewed apart from its design, from the
 requirements, the plan and the section alone, by working concrete cases
 through it. The rows below are the review's findings with their failing
-cases. The last column names the check, the bad case or the run that covers
-each.
+cases, and one found by our own check on the first layout with spares
+(DR-36). The last column names the check, the bad case or the run that
+covers each.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +334,8 @@ each.
        layout with ``base_layers`` frozen (plan, Spare cells). Every stage
        runs with a pinned thread count, and the release run must give the
        record run's GDS byte for byte.
-     - runs r13 and r14: the GDS digest of the ``--release`` run equals that
-       of the ``--record`` run
+     - runs r13 and r14, and r15 and r16: the GDS digest of each
+       ``--release`` run equals that of its ``--record`` run
    * - DR-26
      - medium
      - A 2:1 select on the 16 bits of one share needs 16 AO22, and an 8-bit
@@ -343,8 +344,8 @@ each.
      - Dense islands hold four AO22 and two XOR2. The plan states that a per-
        bit change wider than about four bits in one place draws on several
        islands, and that a 16-bit select is an all-layer change.
-     - floorplan check: kinds of every island (``spare_islands.txt``, run
-       r13)
+     - floorplan check: kinds of every island (``spare_islands.txt``, runs
+       r13 and r15)
    * - DR-27
      - medium
      - A one-term fix in ``track_tile`` is needed in all 16 tiles, one in
@@ -379,8 +380,8 @@ each.
      - Every island holds a ``TIEHIx1``. Version bits from tie cells need an
        RTL change and are left to the next RTL revision (the RTL freeze
        holds).
-     - floorplan check: ``tie_hi`` in every island (run r13); the version
-       bits stay open
+     - floorplan check: ``tie_hi`` in every island (runs r13 and r15); the
+       version bits stay open
    * - DR-31
      - medium
      - The dense targets were fixed numbers: the column sums' island stood 46
@@ -399,7 +400,7 @@ each.
      - Every island holds an ``HB4xp67`` (43 ps at FF). The plan gives the
        setup slack that a change needs (about 40 ps at SS) and points to the
        worst-path record for the slack by unit.
-     - floorplan check: ``delay`` in every island (run r13)
+     - floorplan check: ``delay`` in every island (runs r13 and r15)
    * - DR-33
      - medium
      - Spare flops and clock gates with their clock on a tie net could read
@@ -411,7 +412,8 @@ each.
        fails the floorplan check.
      - sign-off ``structure``, ``equiv``, ``rtl``, ``constrained``,
        ``crossings``, ``gatesim`` and ``power`` on the layout with spares
-       (run r13); ``own-checks-fail``: a spare flop's clock taken off its tie
+       (runs r13 and r15); ``own-checks-fail``: a spare flop's clock taken
+       off its tie
    * - DR-34
      - low
      - The spares' area is counted against the 52% ceiling on the final
@@ -420,12 +422,23 @@ each.
      - As for every release, the ceiling counts the netlist's cells, taps,
        spares and macros on the placed and the final layout, and the cells
        that the tree and the repairs insert are reported apart.
-     - floorplan check on the placed and the final layout (run r13)
+     - floorplan check on the placed and the final layout (runs r13 and r15)
    * - DR-35
      - low
      - The area band was not shown to bind: with few lattice points the total
        could fall below 1%, and the check seemed to fail only above 3%.
      - The check fails outside the band on either side and reports the island
        count and the area.
-     - floorplan check (run r13); ``own-checks-fail``: an area base that puts
+     - floorplan check (runs r13 and r15); ``own-checks-fail``: an area base
+       that puts
        the spares at 10% must fail
+   * - DR-36
+     - medium
+     - On the first layout with spares (run r13) three clock tree buffers
+       stood in gaps between an island's cells, where the legalizer had put
+       them, although the plan keeps the islands clear of the leaf buffers.
+     - The place stage blocks the free sites inside each island's outline
+       until fill. The floorplan check fails on a clock buffer inside an
+       island's outline and on a spare inside a port register's keep-out.
+     - floorplan check on the final layout (it failed on r13's, passed on
+       r15's); ``own-checks-fail``: a spare moved beside a port register

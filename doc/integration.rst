@@ -85,13 +85,14 @@ C3. Port budgets
   closes hold against a neighbour whose output changes at the very clock
   edge. Every register on an input or output bit stands at its pin (within
   20 um, or the bound of ``flow/port_bounds.csv`` where a macro slot covers
-  the edge). The input registers capture ahead of that mean, by 10 to 13 ps
-  at FF and 18 to 23 ps at SS on average for each input group, the farthest
-  40 ps at SS (r13, worst-path record and sign-off's port skew), inside the
-  sign-off's 50 ps window. Each input bit then closes hold with one delay
-  cell at its pin, but for 36 ``clu_data`` bits that carry 2 or 3 (r13, hold
-  count); the inputs carry 449 hold cells in all, against 1,160 in release
-  1.0. The output registers stand 0 to 11 ps after the mean. A chip that balances its tree to the block's clock pin
+  the edge). The input registers capture ahead of that mean, by 11 ps at FF
+  and 20 to 25 ps at SS on average for each input group, the farthest 34 ps
+  at SS (r15, clock tree check; the sign-off's port skew is 32.5 ps), inside
+  the sign-off's 50 ps window. Each input bit then closes hold with exactly
+  one delay cell at its pin (r15, hold count); the inputs carry 377 hold
+  cells in all, against 1,160 in release 1.0. The output registers stand up
+  to 11 ps after the mean, 2 to 9 ps on average for each output group. A
+  chip that balances its tree to the block's clock pin
   meets the budgets as written. A neighbour's real minimum clock-to-output
   (about 20 ps at FF for a register) would remove most of the input cells,
   and both teams must agree it before the block's constraints change.
@@ -108,10 +109,10 @@ C3. Port budgets
 
 C4. Clock insertion delay
   The clock pin sits on the notch wall at the inner corner. From the pin the
-  registers see the clock at 170 to 229 ps (mean 212 ps) at the slow corner
-  and at 107 to 140 ps (mean 128 ps) at the fast corner, and the SRAMs 39 to
-  62 ps (SS) and 25 to 38 ps (FF) before the registers that feed them (r13,
-  clock tree check). The
+  registers see the clock at 211 to 259 ps (mean 246 ps) at the slow corner
+  and at 117 to 150 ps (mean 140 ps) at the fast corner, midway between the
+  early and late arrivals, and the SRAMs 43 to 57 ps (SS) and 26 to 37 ps
+  (FF) before the registers that feed them (r15, clock tree check). The
   input registers are clocked ahead of the mean by branches of their own
   (contract C3). The chip's tree balances to the block's pin with these
   delays, which the timing models carry.
@@ -128,7 +129,7 @@ C6. Scan
   8 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en``
   high at 100 MHz. The ASAP7 scan flops have only an inverted output, so a
   chain with an odd number of flops inverts. The test controller must
-  expect these lengths and polarities (r13, scan flush on the final netlist
+  expect these lengths and polarities (r15, scan flush on the final netlist
   of release 2.0; the spare flops are on no chain):
 
   =====  ======  =========
@@ -154,9 +155,9 @@ C7. IR share
   the core to y = 126.64 um west of the notch wall (x = 123.66 um) and to
   69.74 um east of it, as the abstract's pin shapes give them. The chip
   connects to every strap. At the workload the block draws
-  71.5 mW, 102 mA on each rail, of which 16 memories draw 4.0 mA each (r13).
+  71.1 mW, 102 mA on each rail, of which 16 memories draw 4.0 mA each (r15).
   Fed over all its M9 straps, the block's own static drop is 1.30% on VDD
-  and 1.34% on VSS (r09, r11 and r13), within its
+  and 1.33% to 1.34% on VSS (r09, r11, r13 and r15), within its
   own bar of 2% (a goal of the sign-off configuration), so the chip's grid
   may drop up to 1.0% of the supply to the
   block's straps within the specification's 3% (1.66% on the figures of r09).
@@ -177,7 +178,7 @@ C8. What the abstract leaves out
   no arcs. The abstract carries no antenna figures. The block's own wire on a
   pin's layer that touches the pin, directly or through other pieces of
   signal width (0.05 um at most) within 1 um of it, is left out of the
-  obstructions (107 rectangles in r09 and r13), since a top router finds no access
+  obstructions (107 rectangles in r09 and r13, 118 in r15), since a top router finds no access
   point on a pin that an obstruction abuts on its layer; with the grid of
   release 1.2 the wire into ``trk_data[10]`` jogs at the pin, which the rule
   of release 1.1 (a straight continuation only, 19 rectangles in r07) missed.
@@ -185,7 +186,7 @@ C8. What the abstract leaves out
 C9. Spare cells
   From release 2.0 the base layers hold 809 spare cells and 137
   tie cells in 37 islands (design plan, section Spare cells; run
-  r13), so that a fix in the block can be made in metal and vias alone.
+  r15), so that a fix in the block can be made in metal and vias alone.
   ``bolster_pfl_spares.csv`` lists every spare with its kind, cell, island,
   place, orientation, the tie cell on its inputs and the island's nearest
   tie cells; every name starts with ``spare_``, and the final netlist and
@@ -212,7 +213,7 @@ C9. Spare cells
     rules of logic and reports the spares still free.
 
   Every logic cell lies within 24.0 um (Manhattan) of an island that
-  holds every kind, against a bound of 30 um (run r13).
+  holds every kind, against a bound of 30 um (run r15).
 
 Outline and pins
 ----------------

@@ -611,8 +611,11 @@ Where the islands stand
   row, about two rows above and below), so no island stands in the port
   register rows at the pins. The cells are FIXED and marked untouchable, and
   so are the tie nets, so that no repair, resizing, buffering or
-  legalization moves or uses them; the clock tree's leaf buffers and repair
-  cells are legalized around them. Every script finds them by the prefix
+  legalization moves or uses them. The free sites between an island's cells
+  are blocked for other cells until fill, so the clock tree's leaf buffers
+  and repair cells are legalized around the islands, never among their
+  cells; the finishing stage removes those blockages before it fills the
+  rows. Every script finds them by the prefix
   ``spare_`` (instances ``spare_ISLAND_KIND_N``, tie nets
   ``spare_ISLAND_lo_N``).
 
@@ -632,8 +635,9 @@ Bounds
   layout) reports the distance, the kinds of each island and the area share,
   and fails outside these bounds, on an island that lacks a kind, on a
   spare that is not FIXED, not of its kind's cell, not tied by its island's
-  tie cells or has a connected output, and on a tie cell with more than 16
-  inputs.
+  tie cells or has a connected output, on a tie cell with more than 16
+  inputs, on a spare inside a port register's keep-out, and on a clock
+  buffer inside an island's outline.
 
 What a change does with them
   The change that first uses spares is a later release. It lists the spares
@@ -646,8 +650,8 @@ What a change does with them
   that feeds the gate that it splits, as every clock gate of the design
   does. The change keeps the base layers: its sign-off compares it with the
   release 2.0 final layout with ``base_layers`` frozen, and the release's
-  GDS digest (runs r13 and r14) shows that a clean build gives the layout
-  again.
+  GDS digest (runs r13 and r14, r15 and r16) shows that a clean build gives
+  the layout again.
 
 What the spares cannot do
   * A per-bit change wider than about four bits in one place draws on more

@@ -113,8 +113,8 @@ beat 1, no copy, reset value 1, bits [31:16] not zero, a decode of address
 bits [2:0] only, no reset, write bit 0 dropped, the old ``ID``, a 15-bit
 compare) each made the run fail. On that RTL the sign-off command's coverage
 check gave 100% of lines (394) and branches (121) in runs r11 and r12, and
-its mutant check 27 of 30 and 20 of 20 in control logic (run r13 in the
-table below gives release 2.0's figures, on the same RTL). The survivors are the two of
+its mutant check 27 of 30 and 20 of 20 in control logic; release 2.0, on the
+same RTL, gave the same figures in runs r13 and r15. The survivors are the two of
 release 1.2 named below, and the reset term of the copy's select, which only
 makes the copy known after reset: the copy is loaded at every region's beat
 0 before it is used, so no output depends on it, which the mutant check could
@@ -178,7 +178,7 @@ Other checks
   proof joins each copy to its original first, once it has found the same
   enable, test enable and clock on both; a copy with another enable stops it
   (a bad case in CI). On the final layout the sign-off command's equiv, rtl
-  and gatesim checks passed in runs r03 to r08, and again in r13 with the
+  and gatesim checks passed in runs r03 to r08, and again in r13 and r15 with the
   spare cells in the netlist: their inputs are tied low and their outputs
   open, and structure, equiv, rtl, constrained, crossings, gatesim and power
   passed with no entry for them in the sign-off configuration.

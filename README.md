@@ -9,9 +9,9 @@ candidates. It also carries the regionizer's 137-bit stream to the next slice
 in exactly 3 cycles. The block is built flat in ASAP7 at 1.0 GHz on an
 L-shaped outline with 16 SRAM macros.
 
-![routed layout](runs/r13_final.png)
+![routed layout](runs/r15_final.png)
 
-The picture is the routed layout of release 2.0 from run r13, with the spare
+The picture is the routed layout of release 2.0 from run r15, with the spare
 cell islands framed (the notch at the northeast holds the neighbouring
 regionizer; pins on the edges, the SRAMs labelled; the supply straps are
 hidden).
@@ -20,35 +20,35 @@ hidden).
 
 The design is signed off as release 2.0: `make signoff` from a clean
 checkout built it from the RTL to the GDS and the hand-off views, with SIGNOFF
-PASS and every own check passing, in run r13 (which wrote
+PASS and every own check passing, in run r15 (which wrote
 `runs/signoff.csv`) and again under the sign-off command's release bars in
-run r14 (release 2.0 below). Figures that rest on the SRAMs' typical-only
+run r16 (release 2.0 below). Figures that rest on the SRAMs' typical-only
 timing views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +85.5 ps worst slack (`func`), +416.9 ps (`shift`) | r13 |
-| hold at FF and SS, both modes | no violation | +8.5 ps worst, at FF in both modes | r13 |
-| margin against release 1.3 | `func` setup at SS and hold at FF within 15 ps of r11's +56.6, +7.6 and +7.5 ps | +85.5, +8.5 and +8.5 ps | r13 |
-| port registers against the mean clock arrival | within 50 ps at every corner | 40.3 ps at SS (sign-off's port skew) | r13 |
-| port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), under 5 um elsewhere but the notch floor | r13 |
-| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r13, bench `workload` |
-| region latency, last input beat to last candidate | 64 cycles at most | 47 | r13, bench `workload` |
-| feedthrough, port to port | exactly 3 cycles | 3 | r13, bench `workload` |
-| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.30% VDD, 1.34% VSS | r13 |
-| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%) | r13 (`make grid-share`) |
-| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.5 mW in all | r13 |
-| utilization over the L | 48% at RTL freeze, 52% ceiling | 48.05% at freeze; 48.98% in the final layout with the spares, 51.25% with the cells that the tree and repairs insert | r01, r13 |
-| spare cells: reach | every logic cell within 30 um of an island with every kind | 24.0 um, 37 islands with all 14 kinds | r13 (floorplan check) |
-| spare cells: area | 1% to 3% of release 1.3's cell area (6,784.4 um2) | 111.2 um2, 1.64% (809 spares, 137 tie cells) | r13 (floorplan check) |
-| SLVT share of cells | 25% at most | 0% | r13 (own check on the final netlist) |
-| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r13 |
-| cells | about 52,000 | 38,013 synthesized, 43,385 logic cells in the final layout, spares apart | r13 |
-| coverage, lines and branches | 90% | 100%, 100% | r13 |
-| mutants caught | 85%, 70% in control | 90.0%, 100% | r13 |
-| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r13 |
+| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +74.1 ps worst slack (`func`), +414.4 ps (`shift`) | r15 |
+| hold at FF and SS, both modes | no violation | +3.8 ps worst, at FF in both modes | r15 |
+| margin against release 1.3 | `func` setup at SS and hold at FF within 15 ps of r11's +56.6, +7.6 and +7.5 ps | +74.1, +3.8 and +3.8 ps | r15 |
+| port registers against the mean clock arrival | within 50 ps at every corner | 32.5 ps at SS (sign-off's port skew) | r15 |
+| port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), under 5 um elsewhere but the notch floor | r15 |
+| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r15, bench `workload` |
+| region latency, last input beat to last candidate | 64 cycles at most | 47 | r15, bench `workload` |
+| feedthrough, port to port | exactly 3 cycles | 3 | r15, bench `workload` |
+| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.30% VDD, 1.33% VSS | r15 |
+| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%) | r15 (`make grid-share`) |
+| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.1 mW in all | r15 |
+| utilization over the L | 48% at RTL freeze, 52% ceiling | 48.05% at freeze; 48.99% in the final layout with the spares, 51.16% with the cells that the tree and repairs insert | r01, r15 |
+| spare cells: reach | every logic cell within 30 um of an island with every kind | 24.0 um, 37 islands with all 14 kinds | r15 (floorplan check) |
+| spare cells: area | 1% to 3% of release 1.3's cell area (6,784.4 um2) | 111.2 um2, 1.64% (809 spares, 137 tie cells) | r15 (floorplan check) |
+| SLVT share of cells | 25% at most | 0% | r15 (own check on the final netlist) |
+| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r15 |
+| cells | about 52,000 | 38,013 synthesized, 43,698 logic cells in the final layout, spares apart | r15 |
+| coverage, lines and branches | 90% | 100%, 100% | r15 |
+| mutants caught | 85%, 70% in control | 90.0%, 100% | r15 |
+| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r15 |
 | `ALIGN_ERRORS` saturation | holds at 0xFFFF | holds after 66,135 errors | own run, CI |
-| `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values | r13, CI |
+| `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values | r15, CI |
 
 RTL freeze: the RTL was frozen at commit e70f353, the last change that a
 report asked for. The one RTL change since is `LINK_PT_MIN`, which the
@@ -87,10 +87,13 @@ byte (see the r13 record).
 Release 2.0 is an all-layer revision: the release 1.3 change is part of the
 sources, and the block is laid out again on its frozen outline, macro slots
 and pins with spare cells in its base layers, so that the next functional
-fix can be a metal-only change. Its figures come from run r13 and the
-release run r14 (`runs/r13_release_2_0.rst`, `runs/r14_release_2_0.rst`);
-the design is in the design plan (sections Minimum track pT and Spare cells)
-and the review of the spare plan in the design review (DR-24 to DR-35).
+fix can be a metal-only change. Its figures come from run r15 and the
+release run r16 (`runs/r15_release_2_0.rst`, `runs/r16_release_2_0.rst`);
+the first layout with spares, run r13 (`runs/r13_release_2_0.rst`), holds
+the trials and what moved against release 1.3, and was laid out again since
+three clock buffers stood inside its islands. The design is in the design
+plan (sections Minimum track pT and Spare cells) and the review of the spare
+plan in the design review (DR-24 to DR-36).
 
 Changed:
 
@@ -106,10 +109,14 @@ Changed:
   lattice over the rest. `flow/spares.toml` holds the plan, and
   `flow/spare_sites.py` places the islands before global placement, FIXED
   and untouchable, with their inputs tied low (clocks too) and outputs open.
-  The spare flops stay out of the scan chains.
+  The free sites inside each island are blocked until fill, so the clock
+  tree and the repairs place no cell among the spares. The spare flops stay
+  out of the scan chains.
 - The floorplan check reports every island's kinds, the farthest logic cell
   from a full island, each dense unit's share within reach and the spares'
-  area, and fails outside the plan's bounds; six bad cases run in CI.
+  area, and fails outside the plan's bounds, on a clock buffer inside an
+  island and on a spare in a port register's keep-out; its bad cases run in
+  CI.
 - `make handoff` writes `bolster_pfl_spares.csv` (instance, kind, cell,
   island, place, tie cells), and the integration notes (C9) say how a
   chip-level change uses the spares. The picture frames the islands.
@@ -119,22 +126,28 @@ Changed:
 - The repairs aim at 45 ps of setup margin, where 10 ps let the `func` slack
   move between +27 and +43 ps with the placement.
 - The bus plan has entries for the two buses that the new placement
-  stretches past a third of the outline, and the chip trial's moved-pin bad
-  case accepts the router's stop on that pin.
+  stretches past a third of the outline, and no longer the entry of the
+  assembly's select gates that repair had remapped into the top module; the
+  chip trial's moved-pin bad case accepts the router's stop on that pin.
 
 Closed in this release:
 
 - Spare cells in the base layers, within their bounds: 24.0 um of 30, 1.64%
   of the area.
 - Every target of release 1.3 holds on the new layout, with `func` setup at
-  SS at +85.5 ps (r11 +56.6) and hold at FF at +8.5 ps (r11 +7.6 and +7.5).
-- The trk inputs now carry exactly one hold cell a bit.
+  SS at +74.1 ps (r11 +56.6) and hold at FF at +3.8 ps in both modes (r11
+  +7.6 and +7.5), within the 15 ps that the release may give up.
+- Every `trk`, `clu` and `ft_in` input bit now carries exactly one hold cell
+  (377 in all, against 422 in r11).
 
 Open, none of them a missed target, so there is no `signoff/pending`:
 
-- 36 `clu_data` bits carry two or three hold cells (14 and `clu_first` in
-  r11), and the inputs 449 in all against 422.
-- The port registers stand up to 40.3 ps from the mean clock arrival at SS
+- Hold at FF is thinnest on `ft_in` bits (+3.8 ps, r11 +7.5 ps): the
+  repairs gave each its one `HB3xp67` before detailed routing, and the
+  routed clock leaves 3.8 ps over the need. A hold pass on the routed
+  database, which would give those bits the larger delay cell, is left to
+  the next layout.
+- The port registers stand up to 32.5 ps from the mean clock arrival at SS
   (r11 31.4 ps), inside the 50 ps window.
 - No change uses a spare yet, so the rules for used spares are tried only on
   the bad cases. A fix in a unit built 16 or 32 times, or a per-bit change
@@ -342,7 +355,8 @@ registers and spare islands) on the placed and the final layout, the
 hand-off and chip-trial checks against their bad inputs, the grid's drop by
 parts (`make ir-parts`, on the sign-off run's power), the tracks under the
 grid (`make grid-share`), the `REGIONS` wrap bench and the spares' part of
-the power (`make spare-power`). It takes about 35 minutes (1,986 s in r13),
+the power (`make spare-power`). It takes about 35 to 50 minutes (1,986 s in
+r13, 2,859 s in r15 with CI beside it),
 most of it in the sign-off command.
 
 The project needs the installed `signoff` command, which is its sign-off: only
