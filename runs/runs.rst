@@ -169,3 +169,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,768 logic and 111 spares final, 26,532 die
      - ``r15_release_2_0.rst``
+   * - r16
+     - 5f6f028
+     - release 2.0, clean ``make signoff`` with ``--release``, PASS, GDS byte for byte that of r15
+     - +74.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 6,768 logic and 111 spares final, 26,532 die
+     - ``r16_release_2_0.rst``

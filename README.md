@@ -73,7 +73,7 @@ commit that adds its documents. The repository keeps no tags.
 | 1.1 | ceb0d09 | 0998734 | r08 |
 | 1.2 | 91b06ca | the commits after it, which add only documents | r10 |
 | 1.3 | b695c5d | the commits after it, which add only documents | r12 |
-| 2.0 | 8e6570a | the commits after it, which add only documents | r14 |
+| 2.0 | 5f6f028 | the commits after it, which add only documents | r16 |
 
 Release 1.0 stays buildable from its commit: `make final` of a fresh
 checkout of 5bcf21e rebuilt its GDS byte for byte (see the r08 record), and
