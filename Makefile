@@ -22,11 +22,13 @@ CLEAN_DIRS := build/signoff
 SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
+include tools/change_synth.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/chip_trial.mk
 include scripts/own_checks.mk
+include eco/eco.mk
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -151,19 +153,31 @@ own-checks-fail:
 	$(MAKE) grid-checks-fail
 
 # WHOLE SIGN-OFF
-# Rebuilds every stage to GDS and the hand-off views, then runs the sign-off command and the project's own
-# checks on the final layout. Each step runs even when an earlier one failed, and the target fails at the end.
+# Rebuilds release 2.0 to GDS, holds it to the digest of its release and signs it off, then applies the
+# release 2.1 change to its database and signs the changed layout off with the project's own checks. The
+# hand-off views come from the changed layout. Each step runs even when an earlier one failed, and the
+# target fails at the end.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_STEPS := whole-signoff worst-paths reset-x scan-flush-final clock-tree bus-plan hold-count vt-mix-final \
     floorplan-check floorplan-check-final handoff-checks-fail chip-trial-checks-fail ir-parts grid-share \
     regions-wrap spare-power
 
+# GDS digest of release 2.0 (runs r15 and r16)
+RELEASE_2_0_GDS_SHA256 := c4289f3bcb4d935bb14b7093e5b8e542d1f015046065c8f3b36d4c206f178d50
+
+release-2-0-gds:
+	echo "$(RELEASE_2_0_GDS_SHA256)  $(FINAL_GDS)" | sha256sum --check --strict
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
-	$(MAKE) handoff
-	failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	failed=""; \
+	$(MAKE) release-2-0-gds || failed="$$failed release-2-0-gds"; \
+	$(MAKE) whole-signoff || failed="$$failed whole-signoff-2.0"; \
+	$(MAKE) rel21-final && $(MAKE) rel21-handoff || { echo "signoff: the change did not build"; exit 1; }; \
+	for step in rel21-equivalence rel21-except-check; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	$(MAKE) rel21-steps || failed="$$failed rel21-steps"; \
 	    if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all steps passed"
 
 SIGNOFF_FLAGS ?=
@@ -189,7 +203,9 @@ ci:
 	$(MAKE) own-checks-fail
 	$(MAKE) regions-wrap
 	$(MAKE) regions-wrap-fail
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) rel21-source-signoff
+	$(MAKE) rel21-source-fails
+	@echo "ci: 12 passed, 0 failed"
 
 .PHONY: synth early ci-flow clean model-check source-signoff own-checks-fail ci signoff whole-signoff \
-    scan-flush-final vt-mix-final
+    scan-flush-final vt-mix-final release-2-0-gds

@@ -9,6 +9,9 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.l
     _pins.rst _pins.csv _spares.csv)
 CLEAN_DIRS += $(HANDOFF_DIR)
 
+# The spare table gives the release that used each spare of the plan's used list.
+SPARE_USED_BY ?= a change
+
 # The views are taken from the final layout as it stands, so this target never starts the back end.
 handoff:
 	test -s $(FINAL_ODB)
@@ -41,7 +44,7 @@ handoff:
 	    | tee $(HANDOFF_DIR)/logs/pin_order.log
 	python3 scripts/spare_table.py --def $(FINAL_DEF) --plan $(SPARE_PLAN) \
 	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) --csv $(HANDOFF_DIR)/$(DESIGN)_spares.csv \
-	    --source "the final DEF" | tee $(HANDOFF_DIR)/logs/spare_table.log
+	    --source "the final DEF" --used-by "$(SPARE_USED_BY)" | tee $(HANDOFF_DIR)/logs/spare_table.log
 
 # VIEWS READ BACK
 	HANDOFF_CORNER=ss HANDOFF_CHECK_THREADS=$(HANDOFF_THREADS) HANDOFF_DEF=$(FINAL_DEF) \
