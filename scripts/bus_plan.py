@@ -35,6 +35,8 @@ REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SYNTHESIZED = re.compile(r"(^|\.)_\d+_$")
 HOLD_BUFFER = re.compile(r"^(port_)?hold\d+$")
 REGISTER_NAME = re.compile(r"^(?P<vector>.+?)(?:\[(?P<bit>\d+)\])?\$_[A-Za-z0-9_]+_$")
+# A spare flop that a change uses keeps its spare's name, which is a vector of one bit.
+SPARE_REGISTER = re.compile(r"^(?P<vector>spare_\w+_flop_\d+)(?P<bit>)$")
 PIN_NAME = re.compile(r"^(?P<vector>[^\[\]]+?)(?:\[(?P<bit>\d+)\])?$")
 LAYER_RANGE = re.compile(r"^(?P<low>M\d+)-(?P<high>M\d+)$")
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -399,7 +401,7 @@ def source_name(design, instance, pin):
             raise Unparsed(f"cannot read the pin vector of {instance}/{pin}")
         return f"{general(instance)}/{match['vector']}", match["bit"]
     if kind == "register":
-        match = REGISTER_NAME.match(instance)
+        match = (REGISTER_NAME.match(instance) or SPARE_REGISTER.match(instance))
         if not match:
             raise Unparsed(f"cannot read the signal vector of register {instance}")
         return general(match["vector"]), match["bit"]
@@ -443,7 +445,7 @@ def register_stages(design, trees):
         vector = source_name(design, instance, "")[0]
         for target, pin in tree["terminals"]:
             if target != "PIN" and design.kind(target) == "register" and pin == "D":
-                match = REGISTER_NAME.match(target)
+                match = (REGISTER_NAME.match(target) or SPARE_REGISTER.match(target))
                 if match and general(match["vector"]) == vector:
                     feeder[target] = instance
     stages = {}
@@ -463,7 +465,7 @@ def register_stages(design, trees):
 def station_of(design, instance, stages):
     kind = design.kind(instance)
     if kind == "register":
-        match = REGISTER_NAME.match(instance)
+        match = (REGISTER_NAME.match(instance) or SPARE_REGISTER.match(instance))
         if not match:
             raise Unparsed(f"cannot read the signal vector of register {instance}")
         name = general(match["vector"])

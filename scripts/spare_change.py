@@ -1,16 +1,4 @@
-"""Map a metal-only change onto the layout's spare cells, and write the edit that the layout script applies.
-
-The change is a small gate netlist of spare kinds (the recipe). Its inputs are anchors: logic functions of
-ports and registers that the layout must already hold as nets, found by simulating the layout netlist. Its
-outputs drive register inputs that the patched design changes, or the inputs of the new registers, which are
-spare flops. Before anything is written, the script finds the changed ends itself (the register inputs whose
-logic differs between the release's and the patched design's synthesis) and requires that the recipe drives
-exactly those ends, with the patched design's logic on every pattern.
-
-Each gate takes the free spare of its kind nearest its target, within reach of it, from an island that keeps
-another spare of the kind where one stands within reach. A new flop takes the clock leaf of a named register
-and the scan enable net of the flop after which it joins the chain that the recipe allows.
-"""
+"""Map a metal-only change onto the layout's spare cells, and write the edit that the layout script applies."""
 import argparse
 import collections
 import gzip
