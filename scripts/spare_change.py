@@ -667,6 +667,8 @@ def main():
         record += [f"{chain} {index} {name}" for index, name in enumerate(members)]
     (args.out / "scan_chains.txt").write_text("\n".join(record) + "\n")
     (args.out / "used.txt").write_text("\n".join(used) + "\n")
+    (args.out / "registers.txt").write_text("".join(f"{chosen[name]['instance']} {register}\n"
+                                                    for name, register in register_of.items()))
     plan_text = pathlib.Path(args.plan).read_text()
     if not re.search(r"^used = \[\]$", plan_text, re.M):
         fail(f"{args.plan} already lists used spares")
