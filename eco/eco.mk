@@ -99,10 +99,10 @@ REL21_FINAL_DIR := $(REL21_DIR)/final
 REL21_FINAL_ODB := $(REL21_FINAL_DIR)/$(DESIGN).odb
 REL21_FINAL_DEF := $(REL21_FINAL_DIR)/$(DESIGN).def
 REL21_FINAL_GDS := $(REL21_FINAL_DIR)/$(DESIGN).gds
-# The change's nets are routed globally on M2 to M4. Endpoints within the window (ps) whose slack the change
-# moves by more than the move are listed.
+# The change's nets are routed globally on M2 to M4. Every endpoint whose slack the change moves by more
+# than the move (ps) is listed; the window takes them all.
 export CHANGE_TOP_LAYER := M4
-export CHANGE_SLACK_WINDOW := 200
+export CHANGE_SLACK_WINDOW := 100000
 export CHANGE_SLACK_MOVE := 2
 
 rel21-edit: $(REL21_FINAL_ODB)
@@ -150,7 +150,7 @@ REL21_SIGNOFF_OUT := build/signoff/$(DESIGN)_rel21
 REL21_VIEW = FINAL_DIR=$(REL21_FINAL_DIR) FINAL_ODB=$(REL21_FINAL_ODB) FINAL_DEF=$(REL21_FINAL_DEF) \
     FINAL_GDS=$(REL21_FINAL_GDS) SIGNOFF_CONFIG=$(REL21_CONFIG) SIGNOFF_OUT=$(REL21_SIGNOFF_OUT) \
     OWN_CHECKS_DIR=$(REL21_DIR)/own_checks RTL="$(REL21_RTL)" SCAN_CHAIN_RECORD=$(REL21_FINAL_DIR)/scan_chains.txt \
-    SPARE_PLAN=$(REL21_SPARE_PLAN) SPARE_USED_BY="release 2.1" \
+    SPARE_PLAN=$(REL21_SPARE_PLAN) SPARE_USED_BY="release 2.1" SPARE_POWER_USED=$(REL21_MAP_DIR)/used.txt \
     BUS_PLAN="scripts/bus_plan.toml $(wildcard eco/bus_plan.toml)" BUS_PLAN_RUN=$(REL21_RUN)
 # The run whose layout the change's documents quote
 REL21_RUN ?= r17

@@ -127,7 +127,7 @@ floorplan-check: $(PLACE_ODB)
 
 floorplan-check-final:
 	test -s $(FINAL_DEF)
-	python3 scripts/floorplan_check.py --def $(FINAL_DEF) --settings flow/flow.mk \
+	python3 scripts/floorplan_check.py --def $(FINAL_DEF) --settings flow/flow.mk --spares $(SPARE_PLAN) \
 	    $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) --port-report $(FINAL_DIR)/port_registers.txt \
 	    --spare-report $(FINAL_DIR)/spare_islands.txt
 

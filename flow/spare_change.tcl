@@ -205,10 +205,10 @@ foreach item $change_connections {
 close $report
 
 # Paths that the change moves by more than CHANGE_SLACK_MOVE ps, with the routed nets on their worst path and
-# its clock paths. A path with none moved by the coupling to a routed net.
-# An endpoint that leaves or enters the window moved at least to its edge.
+# its clock paths. A path with none moved by the coupling to a routed net. An endpoint that leaves or enters
+# the window moved at least to its edge.
 set report [open $timing_file a]
-puts $report "== endpoints within $::env(CHANGE_SLACK_WINDOW) ps whose slack moved by more than $::env(CHANGE_SLACK_MOVE) ps"
+puts $report "== endpoints whose slack moved by more than $::env(CHANGE_SLACK_MOVE) ps (window $::env(CHANGE_SLACK_WINDOW) ps)"
 set moved 0
 foreach {check side corner before} [list setup max slow $before_setup hold min fast $before_hold] {
   set after [endpoint_slacks $side $corner]

@@ -35,3 +35,21 @@ bolster_pfl_eco1,setup_slack_ns,0.056569
 bolster_pfl_eco1,synth_cells,38013
 bolster_pfl_eco1,timed_endpoints,39124
 bolster_pfl_eco1,wire_length_um,275733
+bolster_pfl_rel21,bench_feedthrough_cycles,3
+bolster_pfl_rel21,bench_link_columns,2
+bolster_pfl_rel21,bench_region_interval_cycles,8
+bolster_pfl_rel21,bench_region_latency_cycles,47
+bolster_pfl_rel21,cell_area_um2,6879.44
+bolster_pfl_rel21,core_area_um2,25104.4
+bolster_pfl_rel21,die_area_um2,26532
+bolster_pfl_rel21,excepted_endpoints,508
+bolster_pfl_rel21,exceptions,10
+bolster_pfl_rel21,hold_slack_ns,0.003393
+bolster_pfl_rel21,max_delays_ns,1
+bolster_pfl_rel21,period_ns,1
+bolster_pfl_rel21,power_mw,71.1129
+bolster_pfl_rel21,region_throughput,16
+bolster_pfl_rel21,setup_slack_ns,0.07412
+bolster_pfl_rel21,synth_cells,37940
+bolster_pfl_rel21,timed_endpoints,39136
+bolster_pfl_rel21,wire_length_um,272786

@@ -201,19 +201,24 @@ grid-checks-fail:
 .PHONY: ir-parts grid-share grid-trial grid-checks-fail
 
 # SPARE CELLS' POWER
-# The spares' part of the sign-off run's power, summed from its table of instances. A table with another
-# header or without spares stops the target.
+# The spares' part of the sign-off run's power, summed from its table of instances. The spares that a change
+# uses (one name a line in SPARE_POWER_USED) are logic and summed apart. A table with another header or
+# without spares stops the target.
 SPARE_POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+SPARE_POWER_USED ?= /dev/null
 
 spare-power:
 	test -s $(SPARE_POWER_TABLE)
 	mkdir -p $(OWN_CHECKS_DIR)
 	head -n 1 $(SPARE_POWER_TABLE) | grep -qx "$$(printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w')"
-	awk -F'\t' -v prefix=$(SPARE_PREFIX) 'NR > 1 { total += $$6; leakage += $$5 } \
+	awk -F'\t' -v prefix=$(SPARE_PREFIX) -v used_file=$(SPARE_POWER_USED) \
+	    'BEGIN { while ((getline name < used_file) > 0) used[name] = 1 } NR > 1 { total += $$6; leakage += $$5 } \
+	    NR > 1 && ($$1 in used) { used_count++; used_total += $$6; next } \
 	    NR > 1 && index($$1, prefix) == 1 { count++; spare_leakage += $$5; spare_total += $$6 } \
 	    END { if (!count) exit 1; \
 	        printf "spares %d: leakage %.3f uW, total %.3f uW; block leakage %.3f mW, total %.3f mW\n", \
-	            count, spare_leakage * 1e6, spare_total * 1e6, leakage * 1e3, total * 1e3 }' \
+	            count, spare_leakage * 1e6, spare_total * 1e6, leakage * 1e3, total * 1e3; \
+	        if (used_count) printf "used spares %d: total %.3f uW\n", used_count, used_total * 1e6 }' \
 	    $(SPARE_POWER_TABLE) | tee $(OWN_CHECKS_DIR)/spare_power.txt
 
 .PHONY: spare-power
