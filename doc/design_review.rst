@@ -442,3 +442,98 @@ covers each.
        island's outline and on a spare inside a port register's keep-out.
      - floorplan check on the final layout (it failed on r13's, passed on
        r15's); ``own-checks-fail``: a spare moved beside a port register
+
+Release 2.1 on spares
+---------------------
+
+The plan's section Release 2.1 on spares was reviewed apart from its design,
+from the requirements and the plan alone, by working concrete cases through
+it: a ``CONTROL`` write at the deciding edge and the edge after it, reset in
+mid-traffic and an access in the first cycle after it, the new flops' scan
+hops at FF, an island that loses its last spare of a kind, new wires past the
+``ft_in`` hold paths, and the section's estimates and equations. The write
+timing, the reset, the next-state equation, the address decode, the read of
+``CONTROL``, the ``ID`` bit, the neutral gating and the chain balance held.
+The rows below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-37
+     - medium
+     - A new flop N split the hop from A to B with A on N's clock leaf, but
+       B could stand on another leaf, so the hop out of N could need 28 ps
+       of hold at FF in shift. A hop closed by a hold cell would have left
+       the cell on A to N and N to B bare. One chain passing both columns'
+       resolution leaves would have had to take both copies (1,127 against
+       1,125) or one copy would hop from another leaf.
+     - The mapping splits only a direct hop (B's ``SI`` on A's ``QN``) and
+       assigns the three flops to chains 0, 2 and 5, one each, so that the
+       fewest hops leave a flop's own leaf. ``CONTROL`` stands between two
+       ``LINK_PT_MIN`` flops and copy 1 between two of column 1's
+       resolution copies, all on their leaves. No chain of the three passes
+       column 0's copies, so copy 0 splits a hop of two tiles' link delay
+       flops on another leaf: the leaf rule gives way to the balance.
+     - sign-off ``slack`` (hold at FF in ``shift``) and the change's own
+       hold figures (run r17); scan flush of the changed netlist
+   * - DR-38
+     - medium
+     - Every island holds one delay cell and one tie-high cell, so a hold
+       fix, or any kind used once in an island, empties that island of the
+       kind. The floorplan check then fails on that island, and a lattice
+       island that loses a kind leaves cells up to 18 um around it more than
+       30 um from a full island.
+     - Release 2.1 needs no delay cell and takes no island's last spare of a
+       kind: the mapping prefers an island that keeps one, and it names any
+       island that would lose its last. A reach rule by kind for the islands
+       that a change has drawn on is left to the first change that must take
+       a last spare.
+     - floorplan check on the changed layout (run r17)
+   * - DR-39
+     - medium
+     - Nothing bounded which untouched nets the router rips up: ten of them
+       by the ``ft_in`` ports would still pass a count of 90, and a 2 ps
+       move there would take the thinnest hold below the release's rule.
+     - The change stage stops when any net that it did not edit has other
+       wires than the start. It compares every endpoint's slack before and
+       after the change on its own extraction, and lists each one that moved
+       by more than 2 ps with the routed nets on its data and clock paths. A router run with every other net fixed is not
+       available to the flow, so the M4 cap stays untried that way.
+     - the change stage's report and endpoint list; sign-off ``frozen``
+       (``nets_rerouted``) and ``slack`` against run r15 (run r17)
+   * - DR-40
+     - low
+     - The section's budgets did not follow from the plan's own figures: 60
+       um of wire alone takes about 51 ps at SS against the 40 ps rule, the
+       ``NEUTRAL_EN`` inverter drives some 88 um and three loads, and the
+       ``CONTROL`` and read data paths start at the same ports with the same
+       gates, so 500 and 300 ps cannot both hold.
+     - The section gives the timer's slacks on the changed layout for every
+       new path and the drive of the long net, in place of the estimates.
+     - the change stage's path list and sign-off ``electrical`` (run r17)
+   * - DR-41
+     - low
+     - A tie-high spare has no pin on a net in the base layers, so the
+       sign-off's netlist comparison counts it as an added cell once a change
+       uses it, and no metal-only change can take a constant 1 from it. The
+       Spare cells section also says that a metal-only release cannot change
+       the ``ID`` version, which release 2.1 does.
+     - Release 2.1 takes the version bit from the read case of ``0x0000``,
+       and the section and the integration notes (C9) say why the tie-high
+       cell is left. The next base layout should give each tie-high cell a
+       load among the spares, so that it is on a net from the start.
+     - sign-off ``frozen`` (``cells_added`` 1 with the tie-high cell in the
+       first trial, 0 in run r17)
+   * - DR-42
+     - low
+     - Each spare flop inverts its chain once, so chains 0, 2 and 5 change
+       length and polarity, which the section did not state.
+     - The scan flush takes every chain's length and polarity from the
+       changed netlist and its chain record, and the run record gives them.
+     - scan flush of the changed netlist (run r17)

@@ -215,6 +215,22 @@ C9. Spare cells
   Every logic cell lies within 24.0 um (Manhattan) of an island that
   holds every kind, against a bound of 30 um (run r15).
 
+  Release 2.1 is the first revision made this way, on the release 2.0
+  base layers (design plan, section Release 2.1 on spares). It uses 19
+  spares, whose ``use`` column in ``bolster_pfl_spares.csv`` reads
+  ``release 2.1``: three flops (``CONTROL`` and its two per-region copies),
+  and NAND2, NOR2, AOI21, OAI21, AO22 and inverter spares in islands
+  ``ctl_w``, ``ctl_e``, ``sum_w`` and ``acc_n``. The cells, their places,
+  the fill, the pins and the clock tree's cells are those of release 2.0,
+  so the revision changes the masks of M1 to M7 and V1 to V6 only, and
+  M8, M9 and the vias above M7 are unchanged (run r17). A chip that takes release 2.1
+  takes the new GDS, netlist, parasitics and timing views together, since
+  the read data of ``ctl_rdata[0]`` and ``[8]`` and the neutral test pass
+  through spares. The pin table is that of release 2.0. A tie-high spare
+  has no pin on a net until a change uses it, so a netlist comparison
+  counts it as an added cell; release 2.1 takes its constants from the
+  logic instead.
+
 Outline and pins
 ----------------
 

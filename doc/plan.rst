@@ -662,9 +662,11 @@ What the spares cannot do
     lattice holds about one island for each tile's area, so such a fix is
     an all-layer change too.
   * The ID register's version is a constant folded into the read
-    multiplexer by synthesis, so a metal-only release cannot change it. The
-    tie-high cell of every island gives a change a constant 1, and the next
-    RTL revision can take the version bits from tie cells.
+    multiplexer by synthesis. A metal-only release sets a version bit by
+    ORing the read case of ``0x0000`` into that bit's read data, as release
+    2.1 does. The tie-high cell of an island has no pin on a net until a
+    change uses it, and a netlist comparison then counts it as added, so it
+    cannot serve a frozen change as it stands (design review DR-41).
   * A spare adds a gate and up to 60 um of route to a path. At SS that is
     about 40 ps, so a change fits on paths with that much setup slack; the
     worst-path record of the release gives the slack by unit.
@@ -679,3 +681,125 @@ Counts
   Spares are not part of the planned size. Every cell count of the flow's
   reports, the README and the run records gives the logic's cells and the
   spares apart.
+
+Release 2.1 on spares
+---------------------
+
+Release 2.1 is the first metal-only change: the ``CONTROL`` register at
+``0x0007`` with ``NEUTRAL_EN`` (reset 1), and ``ID`` version 3, built from
+the spare cells of the release 2.0 layout. Cells, places and fill stay as
+release 2.0 placed them. The change's RTL, bench, model, cases and
+interface note are patches in ``eco/`` (interface note, Registers and
+Timing at the ports, in the patched copy), and ``eco/spare_change.toml``
+lists the change's gates and flops as spare kinds.
+
+Where ``NEUTRAL_EN`` is held and copied
+  * ``CONTROL`` is a spare flop of island ``ctl_w``, on the clock leaf of
+    ``LINK_PT_MIN`` (the control port's read data gate, which opens at every
+    access and in reset). Its next state is ``reset | write_7 & wdata[0] |
+    !write_7 & NEUTRAL_EN``, an AOI21 and an OAI21 on the flop's inverted
+    output, so it needs no select and no inverter. Reset is the control
+    group's reset (``rst[9]``), synchronous like every register's.
+  * ``write_7`` and ``read_7`` come from the start of the access (the nets
+    that already carry ``!reg_write`` and ``!reg_read``), the address bits
+    behind their port buffers, and the net that is 1 when any of
+    ``ctl_addr[15:3]`` is set: two NAND2 and three NOR2.
+  * Each link column takes its own copy on its resolution gate, beside
+    ``resolution_copy``: two spare flops of island ``sum_w``, fed by one
+    inverter at the register (about 60 um of wire from ``ctl_w``). A region
+    therefore uses the value held at ``F + 25``, as for ``RESOLUTION``.
+  * The copy gates the neutral test where its result enters the neutral
+    delay (``neutral_delay`` entry 0, the ``pass`` bit): an AO22 of island
+    ``acc_n`` with one pair tied low forms ``pass & copy``. The old ``pass``
+    gate keeps its inputs and loses this load. With ``pass`` low the
+    assembly drops the candidate and zeroes its data, as for a failed test.
+
+How the ``ID`` bit is made
+  ``ID`` goes from ``0x50460202`` to ``0x50460302``: bit 8 becomes 1 at a
+  read of ``0x0000``. The layout holds the read case of ``0x0000`` as a net
+  (``reg_read`` with all 16 address bits low), so the bit's read data is the
+  old input of ``ctl_rdata[8]`` ORed with it, a NOR2 and an inverter. The
+  read of ``CONTROL`` is ORed into ``ctl_rdata[0]`` the same way, by an AOI21
+  and an inverter. A first trial took the constant 1 from the island's
+  tie-high cell (an AO22 with two pins on it); the sign-off's netlist
+  comparison counts that cell as added, since in release 2.0 it has no pin
+  on any net, so the change uses the read case alone.
+
+Spares
+  Each gate takes the free spare of its kind nearest its target, within 30
+  um, from an island that keeps another spare of that kind where one stands
+  within reach. Release 2.1 uses 19 spares and no tie-high cell. No island
+  loses its last spare of a kind, so every island still holds every kind.
+
+  =================================  =======  ========  ======================================
+  logic                              kind     island    spare
+  =================================  =======  ========  ======================================
+  ``CONTROL`` register               flop     ctl_w     ``spare_ctl_w_flop_1``
+  column 0 and 1 copies              flop     sum_w     ``spare_sum_w_flop_1``, ``_flop_0``
+  address bits 0 and 1, bit 2        nand2    ctl_w     ``spare_ctl_w_nand2_0``, ``_nand2_1``
+  address 7 low bits, ``write_7``    nor2     ctl_w     ``spare_ctl_w_nor2_2``, ``_nor2_0``
+  ``read_7``, ID bit 8               nor2     ctl_e     ``spare_ctl_e_nor2_2``, ``_nor2_0``
+  next state of ``CONTROL``          aoi21    ctl_w     ``spare_ctl_w_aoi21_0``
+  next state of ``CONTROL``          oai21    ctl_w     ``spare_ctl_w_oai21_0``
+  ``NEUTRAL_EN``, read bit 0         inv_x1   ctl_w     ``spare_ctl_w_inv_x1_3``, ``_inv_x1_1``
+  read bit 0                         aoi21    ctl_e     ``spare_ctl_e_aoi21_1``
+  ID bit 8                           inv_x1   ctl_e     ``spare_ctl_e_inv_x1_1``
+  copies' outputs                    inv_x1   sum_w     ``spare_sum_w_inv_x1_2``, ``_inv_x1_1``
+  ``pass`` of column 0 and 1         mux2     acc_n     ``spare_acc_n_mux2_3``, ``_mux2_0``
+  =================================  =======  ========  ======================================
+
+Nets cut and joined
+  * Cut: the D pins of ``ctl_rdata[0]``, ``ctl_rdata[8]`` and both columns'
+    ``neutral_delay[19]`` leave their nets, which keep their drivers and feed
+    the new gates instead. The used spares' inputs leave their tie nets.
+  * Joined: nine nets of the layout feed the new gates (address bits 0 to
+    2, the high address bits, ``!reg_read``, ``!reg_write``, the read case of
+    ``0x0000``, ``rst[9]``, ``ctl_wdata[0]``), and 19 new nets join the
+    spares.
+  * Clock and scan: each new flop joins the clock leaf of the register beside
+    it and, where it joins its chain, the ``scan_en`` net and the scan path of
+    the flop ahead. Chains 0, 2 and 5 had 1,125 flops and the others 1,126,
+    so each of the three takes one flop and all eight end at 1,126, with the
+    three chains' polarity turned. Only a direct hop is split, so no hold
+    cell of a chain is displaced, and the flops go to the chains that leave
+    the fewest hops off their own leaf: ``CONTROL`` between ``LINK_PT_MIN``
+    bits 6 and 5 (chain 0), copy 1 between two of column 1's resolution
+    copies (chain 2), and copy 0 between two tiles' link delay flops (chain
+    5), which passes neither column's copies. Balance wins over the leaf.
+  * Routing: a net that lost a pin is routed again whole, and a net that only
+    gained pins keeps its wires and gains a branch. We estimate 60 nets
+    routed again (the 40 edited nets and about 20 tie nets), so the goal is
+    90. The stage stops if the router changes the wires of any net that the
+    edit did not touch, and lists every endpoint whose slack moved by more
+    than 2 ps, with the routed nets on its paths.
+
+Budgets of the new paths
+  The release's bars for the change's own paths are 40 ps of setup slack at
+  SS and 5 ps of hold at FF. On the changed layout (the change stage's own
+  extraction, run r17; the sign-off's figures are in the run record):
+
+  ========================================  ===========  ==========
+  path end                                  setup at SS  hold at FF
+  ========================================  ===========  ==========
+  ``neutral_delay[19]``, column 1 (column   +120.5 ps    +71.6 ps
+  0: +154.7 and +75.2 ps)
+  ``ctl_rdata[8]``, from ``ctl_addr``       +293.6 ps    +63.6 ps
+  ``ctl_rdata[0]``, from ``ctl_addr``       +323.9 ps    +88.4 ps
+  ``CONTROL``, from ``rst[9]``              +568.7 ps    +43.7 ps
+  the copies, from ``CONTROL``              +629.7 ps    +69.3 ps
+  scan hops into and out of the new flops   +767.8 ps    +11.4 ps
+  ========================================  ===========  ==========
+
+  The neutral test is the tightest: the AO22 and its wires took 61 ps of
+  column 1's +181.4 ps. The ``NEUTRAL_EN`` inverter drives about 90 um and three
+  loads, within the sign-off's slew and load limits. The thinnest hold is
+  the hop into copy 0 from a tiles' link delay flop on another leaf, so no
+  delay cell is needed.
+
+Layers
+  The global router keeps the change's nets on M2 to M4 (M1 for pin access),
+  but the detailed router leaves those guides where a branch needs it, up to
+  M7, and capping it at M4 made it route again thousands of nets that the
+  change does not touch. The change therefore costs the masks of M1 to M7 and
+  V1 to V6. M8 and M9 and the vias above M7, which carry only the supply,
+  stay as they are.

@@ -131,6 +131,66 @@ mutant check cannot take this bench as an extra bench, because its mutated
 design is flat and has no name to deposit into, so the survivor stays in its
 figures.
 
+Neutral enable
+--------------
+
+Release 2.1 is a metal-only change whose model, bench and cases are patches
+in ``eco/`` (``eco/tests.patch``), applied to a copy of the sources with the
+change's RTL and interface note. ``make rel21-source`` builds the copy and
+regenerates its cases, and CI runs the copy's bench with the sign-off
+command (``make rel21-source-signoff``) beside the main line's. The model
+gives ``CONTROL`` (reset 1, bit 0 kept), takes ``NEUTRAL_EN`` for each
+region at ``F + 25`` with ``RESOLUTION``, drops every neutral candidate of a
+region taken at 0, and reads ``ID`` as 0x50460302. Its unit tests cover
+those rules, a write at ``F + 25`` and at ``F + 26``, and a write that waits
+through a reset.
+
+The new case, ``neutral_enable``, runs after ``boundary`` in the same run
+(``+test=boundary +then=neutral_enable``), since the bench holds twelve
+runs at most. It has about 2,170 edges, 133 regions and 147 accesses, and
+covers:
+
+* ``CONTROL``'s reset value, eight written patterns read back (bits [31:1]
+  read 0), writes to every other register and to two unmapped addresses
+  with ``CONTROL`` at 0 and at 1, and each of address bits 3 to 15 set on top
+  of 0x0007 (reads return 0, writes change nothing);
+* six blocks of regions at full rate with ``NEUTRAL_EN`` at 0 and back at 1,
+  most with all 16 clusters passing the neutral test, so both neutral lanes
+  are valid on every beat where it is 1, and every charged lane unchanged
+  where it is 0;
+* writes performed at every offset from ``F + 18`` to ``F + 33``, and at
+  ``F + 25`` and ``F + 26`` in both directions;
+* a new value for each of 16 regions, written exactly at ``F + 25``, with
+  empty slots between some regions;
+* a reset entering at ``F + 14`` of a region with ``NEUTRAL_EN`` at 0, with a
+  read requested at ``k`` and performed at ``k + 4`` that returns 1, and the
+  regions after it giving their neutral candidates;
+* a write that waits through a reset, performed at ``k + 4``, applying to the
+  region sampled there, and ``ID`` read at the end.
+
+The ``control`` run of the bench now expects ``ID`` version 3, keeps
+``CONTROL`` in its register copy, writes it to 0 and reads it back, reads 1
+after its reset trials, and uses 0x0017 as its unmapped address. Since the
+``control`` case writes random data to 0x0007, which was unmapped in release
+2.0, its neutral lanes after that write change as the register says; the
+other cases change only in their ``ID`` and 0x0007 reads.
+
+Six faults planted in a copy of the model (``NEUTRAL_EN`` ignored, the value
+taken at ``F + 26`` or at ``F + 24``, reset value 0, the old ``ID``, a 2-bit
+register) each made the new run fail. In the sign-off of the change (run
+r17) the bench check passed every run (one region every 8 cycles, latency
+47, feedthrough 3), the coverage check gave 100% of lines and branches, and
+the mutant check 90% and 100% in control logic, with the survivors of
+release 2.0 named below. The default draw holds no mutant of the new logic,
+so four more draws were run on the patched sources with the mutant check
+alone (seeds 1 to 4, not recorded): they gave 97% to 100%, and 90% to 100%
+in control, and the one mutant of the new logic among them (a constant bit
+in the read of ``CONTROL``) was caught by the ``neutral_enable`` run. The
+changed layout was proved equal to the patched RTL by the sign-off's
+``equiv`` and ``rtl`` checks and by the project's own equivalence job, whose
+copy of the netlist names the three spare flops as the registers that they
+hold (run r17).
+
 Coverage and mutants
 --------------------
 
@@ -197,3 +257,6 @@ Known weaknesses
   counter 8 empty slots after the last error, which the interface note does
   not bound.
 * Scan capture is not simulated, only shift.
+* The bench drives a sequence number into ``ft_in[23:0]`` that never reaches
+  4096, so bits 12 to 23 of the feedthrough stay 0, and a mutant that holds
+  one of them at 0 survives (a draw with seed 2 on the release 2.1 copy).

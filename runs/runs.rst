@@ -179,3 +179,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,768 logic and 111 spares final, 26,532 die
      - ``r16_release_2_0.rst``
+   * - r17
+     - 7bc5fb6 and the fixes up to b240c3f
+     - release 2.1, the metal-only change on r16's release 2.0 database in a working clone; the change's sign-off with ``--record``, PASS; every own step passed after the final floorplan check took the change's spare plan
+     - +74.1
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 6,771 logic with the 19 used spares, and 109 free spares; no cell added
+     - ``r17_release_2_1_change.rst``

@@ -9,46 +9,49 @@ candidates. It also carries the regionizer's 137-bit stream to the next slice
 in exactly 3 cycles. The block is built flat in ASAP7 at 1.0 GHz on an
 L-shaped outline with 16 SRAM macros.
 
-![routed layout](runs/r15_final.png)
+![routed layout](runs/r17_final.png)
 
-The picture is the routed layout of release 2.0 from run r15, with the spare
-cell islands framed (the notch at the northeast holds the neighbouring
-regionizer; pins on the edges, the SRAMs labelled; the supply straps are
-hidden).
+The picture is the routed layout of release 2.1 from run r17, with the spare
+cell islands framed, the spares that release 2.1 uses framed in purple and
+the nets that it routed redrawn over them (the notch at the northeast holds
+the neighbouring regionizer; pins on the edges, the SRAMs labelled by
+memory, bank and lane; the supply straps are hidden).
 
 ## Targets and results
 
-The design is signed off as release 2.0: `make signoff` from a clean
-checkout built it from the RTL to the GDS and the hand-off views, with SIGNOFF
-PASS and every own check passing, in run r15 (which wrote
-`runs/signoff.csv`) and again under the sign-off command's release bars in
-run r16 (release 2.0 below). Figures that rest on the SRAMs' typical-only
-timing views are estimates.
+The design is signed off as release 2.1, a metal-only change on release
+2.0's layout: the change's sign-off, with every own check passing, ran in
+run r17 (which wrote its rows of `runs/signoff.csv`), and `make signoff` from
+a clean checkout rebuilds release 2.0 byte for byte, signs it off, builds the
+change and signs it off (run r18, release 2.1 below). The table gives the
+changed layout's figures; release 2.0's are in its section. Figures that
+rest on the SRAMs' typical-only timing views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +74.1 ps worst slack (`func`), +414.4 ps (`shift`) | r15 |
-| hold at FF and SS, both modes | no violation | +3.8 ps worst, at FF in both modes | r15 |
-| margin against release 1.3 | `func` setup at SS and hold at FF within 15 ps of r11's +56.6, +7.6 and +7.5 ps | +74.1, +3.8 and +3.8 ps | r15 |
-| port registers against the mean clock arrival | within 50 ps at every corner | 32.5 ps at SS (sign-off's port skew) | r15 |
+| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +74.1 ps worst slack (`func`), +307.0 ps (`shift`) | r17 |
+| hold at FF and SS, both modes | no violation | +3.4 ps worst, at FF in both modes | r17 |
+| release 2.1 against release 2.0 | `func` setup at SS and `ft_in` hold at FF within 2 ps of r15's +74.1 and +3.8 ps; the change's own paths at least +40 ps setup and +5 ps hold | +74.1 and +3.4 ps; the change's paths at least +120.5 ps and +11.4 ps | r17 |
+| metal-only change | no cell added, removed, moved or resized; at most 90 nets routed again | 0, 0, 0, 0; 55 nets; masks M1 to M7 and V1 to V6 | r17 |
+| port registers against the mean clock arrival | within 50 ps at every corner | 32.5 ps at SS (sign-off's port skew) | r17 |
 | port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), under 5 um elsewhere but the notch floor | r15 |
-| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r15, bench `workload` |
-| region latency, last input beat to last candidate | 64 cycles at most | 47 | r15, bench `workload` |
-| feedthrough, port to port | exactly 3 cycles | 3 | r15, bench `workload` |
-| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.30% VDD, 1.33% VSS | r15 |
-| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%) | r15 (`make grid-share`) |
-| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.1 mW in all | r15 |
-| utilization over the L | 48% at RTL freeze, 52% ceiling | 48.05% at freeze; 48.99% in the final layout with the spares, 51.16% with the cells that the tree and repairs insert | r01, r15 |
-| spare cells: reach | every logic cell within 30 um of an island with every kind | 24.0 um, 37 islands with all 14 kinds | r15 (floorplan check) |
-| spare cells: area | 1% to 3% of release 1.3's cell area (6,784.4 um2) | 111.2 um2, 1.64% (809 spares, 137 tie cells) | r15 (floorplan check) |
-| SLVT share of cells | 25% at most | 0% | r15 (own check on the final netlist) |
-| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r15 |
-| cells | about 52,000 | 38,013 synthesized, 43,698 logic cells in the final layout, spares apart | r15 |
-| coverage, lines and branches | 90% | 100%, 100% | r15 |
-| mutants caught | 85%, 70% in control | 90.0%, 100% | r15 |
-| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r15 |
+| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r17, bench `workload` |
+| region latency, last input beat to last candidate | 64 cycles at most | 47 | r17, bench `workload` |
+| feedthrough, port to port | exactly 3 cycles | 3 | r17, bench `workload` |
+| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.33% worst rail | r17 |
+| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%); release 2.1 leaves the grid as it is | r15 (`make grid-share`) |
+| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.1 mW in all | r17 |
+| utilization over the L | 48% at RTL freeze, 52% ceiling | 48.05% at freeze; 48.99% in the final layout with the spares, 51.16% with the cells that the tree and repairs insert; release 2.1 adds no cell | r01, r15 |
+| spare cells: reach | every logic cell within 30 um of an island with every kind | 24.0 um, 37 islands with all 14 kinds after the change took 19 spares | r17 (floorplan check) |
+| spare cells: area | 1% to 3% of release 1.3's cell area (6,784.4 um2) | 108.8 um2, 1.60% (790 spares and 137 tie cells free) | r17 (floorplan check) |
+| SLVT share of cells | 25% at most | 0% | r17 (own check on the final netlist) |
+| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r17 |
+| cells | about 52,000 | 37,940 synthesized (patched copy), 43,717 logic cells in the changed layout, free spares apart | r17 |
+| coverage, lines and branches | 90% | 100%, 100% | r17 |
+| mutants caught | 85%, 70% in control | 90.0%, 100% | r17 |
+| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r17 |
 | `ALIGN_ERRORS` saturation | holds at 0xFFFF | holds after 66,135 errors | own run, CI |
-| `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values | r15, CI |
+| `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values | r17, CI |
 
 RTL freeze: the RTL was frozen at commit e70f353, the last change that a
 report asked for. The one RTL change since is `LINK_PT_MIN`, which the
@@ -80,7 +83,71 @@ checkout of 5bcf21e rebuilt its GDS byte for byte (see the r08 record), and
 so did release 1.1 from a fresh checkout of ceb0d09 (see the r10 record).
 Release 1.2 was rebuilt byte for byte by every `make signoff` of release
 1.3, and a fresh checkout of b695c5d still builds release 1.3's GDS byte for
-byte (see the r13 record).
+byte (see the r13 record). Release 2.0 is rebuilt byte for byte by every
+`make signoff` of release 2.1, which checks its GDS digest before the change.
+
+## Release 2.1
+
+Release 2.1 is a metal-only change on the release 2.0 layout, the first
+that uses its spare cells: `CONTROL` at 0x0007 with `NEUTRAL_EN` (reset 1),
+which drops every neutral candidate of a region while it is 0, and `ID`
+version 3 (0x50460302). The sources stay at release 2.0, and `make
+signoff` builds both. The design is in the design plan (section Release 2.1
+on spares), its review in the design review (DR-37 to DR-42), the tests in
+the verification notes (section Neutral enable), and the run in
+`runs/r17_release_2_1_change.rst`.
+
+Changed:
+
+- `eco/` holds the change: the patches of the RTL, the interface note and the
+  model, bench and cases (a new case, `neutral_enable`), the recipe of spare
+  kinds (`eco/spare_change.toml`) and its bus plan entry. `make
+  rel21-source` applies the patches to a copy, and CI runs its bench.
+- `scripts/spare_change.py` finds the register inputs that the patched
+  design changes, checks that the recipe gives their logic, finds the
+  recipe's inputs among the layout's nets, picks the nearest free spares
+  within reach and plans the new flops' scan hops. `flow/spare_change.tcl`
+  edits the release 2.0 final database: 19 spares, 68 pins, no cell added,
+  removed, moved or resized, and only the 55 nets that changed routed
+  again. The stage stops if any other net's wires change, and lists every
+  endpoint whose slack moved by more than 2 ps.
+- The change's sign-off configuration (`signoff/bolster_pfl_rel21.toml`)
+  freezes ports, pins, pin order, outline, base layers, clock tree and the
+  layers above M7, with the three flops that join the clock tree as its only
+  exceptions (written by the stage and checked by `make rel21-except-check`).
+- The hand-off views come from the changed layout: the LEF's pin table is
+  release 2.0's, the spare table marks the used spares, and the integration
+  notes (C9) give the masks that the revision changes.
+
+Closed in this release:
+
+- Every target holds on the changed layout, with `func` setup at SS at
+  +74.1 ps (as r15) and hold at FF at +3.4 ps on the `ft_in` bits (r15
+  +3.8), within the 2 ps that the change may move them. The change's own
+  paths keep at least +120.5 ps of setup and +11.4 ps of hold, with no delay
+  cell.
+- No island gave up its last spare of a kind: every island still holds
+  every kind, within 24.0 um of every logic cell.
+- The chains stay balanced (eight of 1,126 flops), the scan flush passes on
+  the changed netlist, and the changed layout is proved equal to the
+  patched RTL by the sign-off and by the own equivalence job.
+
+Open, none of them a missed target, so there is no `signoff/pending`:
+
+- The detailed router leaves the change's M2 to M4 guides, so the revision
+  changes M1 to M7 and V1 to V6 (13 masks); capping it made it route again
+  thousands of untouched nets.
+- The tie-high spares cannot serve a frozen change as they stand: they have
+  no pin on a net, and the sign-off counts a used one as an added cell
+  (DR-41). A later base layout should give each a load.
+- The control port's paths behind the address nets that the change joined
+  lost up to 54 ps of setup (sign-off parasitics), and 197 endpoints moved by
+  more than 2 ps in all (`runs/r17_moved_endpoints.txt`), none near the
+  block's worst paths. `shift` setup at SS is now +307.0 ps, on the new read
+  path of `ID` bit 8.
+- A hold fix or the first use of a kind held once per island would empty
+  that island of the kind, which the floorplan check fails (DR-38).
+- Everything left open by release 2.0 below stays open.
 
 ## Release 2.0
 
@@ -328,7 +395,8 @@ Open, none of them a missed target, so there is no `signoff/pending`:
 | `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
 | `flow/` | the frozen outline, macro slots and pins, the spare cell plan (`spares.toml`), and the floorplan, power grid, scan, placement with the spare islands, clock tree, routing, ECO, finishing, hand-off and chip-trial stages |
 | `scripts/` | the project's own checks (Vt mix, floorplan with port registers and spare islands, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record), the supply grid's records (drop by parts with drop maps, tracks under the grid) and the hand-off table of spare cells |
-| `signoff/` | the sign-off configuration and the locked limits (a pending list stands here while a target is missed) |
+| `eco/` | the release 2.1 change: patches of the RTL, the interface note, the model, bench and cases, the recipe of spare kinds, its bus plan entry, its make stages and their helpers |
+| `signoff/` | the sign-off configurations of release 2.0 and of the release 2.1 change, and the locked limits (a pending list stands here while a target is missed) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | the runs table and a record of each run that decided something |
 
@@ -340,24 +408,32 @@ mutants), the four-state reset run, the `ALIGN_ERRORS` saturation run and its
 bad case, the flow through global placement at the frozen outline with the
 spare islands and the equivalence proof, the early sign-off check and the
 floorplan check, the scan flush on the placed netlist, each own check
-against its bad inputs, and the `REGIONS` wrap bench with its bad case. It
-takes about seven minutes. `.ci/run` installs what it needs, among it the
+against its bad inputs, the `REGIONS` wrap bench with its bad case, and the
+release 2.1 copy's sources (its patches applied, its bench run by the sign-off
+command, and a copy whose patch no longer applies stopped). It takes about
+13 minutes. `.ci/run` installs what it needs, among it the
 distribution's numpy and scipy, with which the grid's drop analysis solves
 its network.
 
-`make signoff` rebuilds the design from the RTL to the GDS and the hand-off
-views (`build/handoff/`, with the chip-level trial of the abstract and the
-spare cell table), then runs the whole sign-off command and the project's own
-steps on the final layout: the worst-path record, the four-state reset run,
+`make signoff` rebuilds release 2.0 from the RTL to the GDS, checks its
+digest and runs the sign-off command on it. It then builds release 2.1 on
+that database (the patched copy and its synthesis, the mapping onto spares,
+the edit and its routing, the GDS and the picture), writes the hand-off
+views from the changed layout (`build/handoff/`, with the chip-level trial of
+the abstract and the spare cell table), proves the changed netlist equal to
+the patched RTL, checks the change's frozen exceptions, and runs the whole
+sign-off command with the change's configuration and the project's own steps
+on the changed layout: the worst-path record, the four-state reset run,
 the scan flush, the clock tree, the bus plan against its hand-written plan,
 the count of hold cells on the inputs, the Vt mix, the floorplan check (port
-registers and spare islands) on the placed and the final layout, the
+registers and spare islands) on the final layout, the
 hand-off and chip-trial checks against their bad inputs, the grid's drop by
 parts (`make ir-parts`, on the sign-off run's power), the tracks under the
 grid (`make grid-share`), the `REGIONS` wrap bench and the spares' part of
-the power (`make spare-power`). It takes about 35 to 50 minutes (1,986 s in
-r13, 2,859 s in r15 with CI beside it),
-most of it in the sign-off command.
+the power (`make spare-power`). The final layout's floorplan check and the
+spare power take the change's spare plan, which lists the used spares. It
+takes about 90 minutes, most of it in the two runs of the sign-off command
+(release 2.0 alone took 2,859 s in r15).
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs the design off. The synthesis, layout, simulation and
