@@ -108,24 +108,31 @@ frozen figure       goal    r17
 The change's paths
 ------------------
 
-On the change stage's own extraction, the new paths and the changed ends:
+Queried with OpenROAD on the changed DEF with the sign-off run's parasitics
+and the constraints as it applied them (setup at SS, hold at FF; hold in
+mode ``shift`` gave the same figures as in ``func``):
 
-============================================  ==========  ===========
-end                                           setup, SS   hold, FF
-============================================  ==========  ===========
-``neutral_delay[19]``, column 1 and column 0  +120.5 ps   +71.6 ps
-                                              +154.7 ps   +75.2 ps
-``ctl_rdata[8]`` (``ID`` bit 8)               +293.6 ps   +63.6 ps
-``ctl_rdata[0]`` (``CONTROL`` read)           +323.9 ps   +88.4 ps
-``CONTROL`` (``spare_ctl_w_flop_1``)          +568.7 ps   +43.7 ps
-copies (``spare_sum_w_flop_0``, ``_1``)       +629.7 ps   +69.3 ps
-scan hops into and out of the three flops     +767.8 ps   +11.4 ps
-============================================  ==========  ===========
+====================================================  ==========  ==========
+end                                                   setup, SS   hold, FF
+====================================================  ==========  ==========
+``neutral_delay[19]``, column 1                       +133.0 ps   +68.3 ps
+``neutral_delay[19]``, column 0                       +165.9 ps   +72.7 ps
+``ctl_rdata[8]`` (``ID`` bit 8)                       +307.0 ps   +62.6 ps
+``ctl_rdata[0]`` (read of ``CONTROL``)                +331.7 ps   +96.3 ps
+``CONTROL`` D (``spare_ctl_w_flop_1``)                +573.7 ps   +42.6 ps
+copies' D (``spare_sum_w_flop_0``, ``_1``)            +630.1 ps   +69.4 ps
+``CONTROL`` ``SI``, and the ``SI`` after it           +810.1 ps   +33.7 ps
+copy 1's ``SI``, and the ``SI`` after it              +797.3 ps   +38.2 ps
+copy 0's ``SI``, from another leaf, and the ``SI``     +773.6 ps   +10.9 ps
+after it
+====================================================  ==========  ==========
 
-With the sign-off's parasitics the worst new path is ``ctl_addr[12]`` to
-``ctl_rdata[8]`` at +307.0 ps (the worst path of mode ``shift`` and of the
-control port's group in ``func``), and the worst hold stays on the
-``ft_in`` bits.
+Every new path keeps more than the plan's 40 ps of setup and the release's
+5 ps of hold, with no delay cell. The change stage's own extraction gave
+the same order within 13 ps (column 1's test +120.5 ps, copy 0's hop +11.4
+ps). ``ctl_addr[12]`` to ``ctl_rdata[8]`` is now the worst path of mode
+``shift`` and of the control port's group in ``func``, and the worst hold
+stays on the ``ft_in`` bits.
 
 What moved: 197 endpoints of release 2.0 moved by more than 2 ps on the
 stage's extraction, the four changed ends among them;

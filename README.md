@@ -31,7 +31,7 @@ rest on the SRAMs' typical-only timing views are estimates.
 |---|---|---|---|
 | clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +74.1 ps worst slack (`func`), +307.0 ps (`shift`) | r17 |
 | hold at FF and SS, both modes | no violation | +3.4 ps worst, at FF in both modes | r17 |
-| release 2.1 against release 2.0 | `func` setup at SS and `ft_in` hold at FF within 2 ps of r15's +74.1 and +3.8 ps; the change's own paths at least +40 ps setup and +5 ps hold | +74.1 and +3.4 ps; the change's paths at least +120.5 ps and +11.4 ps | r17 |
+| release 2.1 against release 2.0 | `func` setup at SS and `ft_in` hold at FF within 2 ps of r15's +74.1 and +3.8 ps; the change's own paths at least +40 ps setup and +5 ps hold | +74.1 and +3.4 ps; the change's paths at least +133.0 ps and +10.9 ps | r17 |
 | metal-only change | no cell added, removed, moved or resized; at most 90 nets routed again | 0, 0, 0, 0; 55 nets; masks M1 to M7 and V1 to V6 | r17 |
 | port registers against the mean clock arrival | within 50 ps at every corner | 32.5 ps at SS (sign-off's port skew) | r17 |
 | port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), under 5 um elsewhere but the notch floor | r15 |
@@ -124,7 +124,7 @@ Closed in this release:
 - Every target holds on the changed layout, with `func` setup at SS at
   +74.1 ps (as r15) and hold at FF at +3.4 ps on the `ft_in` bits (r15
   +3.8), within the 2 ps that the change may move them. The change's own
-  paths keep at least +120.5 ps of setup and +11.4 ps of hold, with no delay
+  paths keep at least +133.0 ps of setup and +10.9 ps of hold, with no delay
   cell.
 - No island gave up its last spare of a kind: every island still holds
   every kind, within 24.0 um of every logic cell.
