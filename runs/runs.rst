@@ -189,3 +189,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,771 logic with the 19 used spares, and 109 free spares; no cell added
      - ``r17_release_2_1_change.rst``
+   * - r18
+     - 1199e4e
+     - release 2.1, clean ``make signoff`` with ``--release``: release 2.0 rebuilt to its digest and signed off, the change built and signed off, PASS; GDS byte for byte that of r17
+     - +74.1
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 6,771 logic with the 19 used spares, and 109 free spares; no cell added
+     - ``r18_release_2_1.rst``

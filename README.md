@@ -23,7 +23,8 @@ The design is signed off as release 2.1, a metal-only change on release
 2.0's layout: the change's sign-off, with every own check passing, ran in
 run r17 (which wrote its rows of `runs/signoff.csv`), and `make signoff` from
 a clean checkout rebuilds release 2.0 byte for byte, signs it off, builds the
-change and signs it off (run r18, release 2.1 below). The table gives the
+change and signs it off, under the sign-off command's release bars in run
+r18 (release 2.1 below). The table gives the
 changed layout's figures; release 2.0's are in its section. Figures that
 rest on the SRAMs' typical-only timing views are estimates.
 
@@ -77,6 +78,7 @@ commit that adds its documents. The repository keeps no tags.
 | 1.2 | 91b06ca | the commits after it, which add only documents | r10 |
 | 1.3 | b695c5d | the commits after it, which add only documents | r12 |
 | 2.0 | 5f6f028 | the commits after it, which add only documents | r16 |
+| 2.1 | 1199e4e | the commits after it, which add only documents | r18 |
 
 Release 1.0 stays buildable from its commit: `make final` of a fresh
 checkout of 5bcf21e rebuilt its GDS byte for byte (see the r08 record), and
@@ -94,8 +96,9 @@ which drops every neutral candidate of a region while it is 0, and `ID`
 version 3 (0x50460302). The sources stay at release 2.0, and `make
 signoff` builds both. The design is in the design plan (section Release 2.1
 on spares), its review in the design review (DR-37 to DR-42), the tests in
-the verification notes (section Neutral enable), and the run in
-`runs/r17_release_2_1_change.rst`.
+the verification notes (section Neutral enable), and the runs in
+`runs/r17_release_2_1_change.rst` and `runs/r18_release_2_1.rst` (the
+release run).
 
 Changed:
 
@@ -432,8 +435,8 @@ parts (`make ir-parts`, on the sign-off run's power), the tracks under the
 grid (`make grid-share`), the `REGIONS` wrap bench and the spares' part of
 the power (`make spare-power`). The final layout's floorplan check and the
 spare power take the change's spare plan, which lists the used spares. It
-takes about 90 minutes, most of it in the two runs of the sign-off command
-(release 2.0 alone took 2,859 s in r15).
+takes about 70 minutes (4,309 s in r18), most of it in the two runs of the
+sign-off command.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs the design off. The synthesis, layout, simulation and
