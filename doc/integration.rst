@@ -205,9 +205,10 @@ C9. Spare cells
     spare inverter restores the polarity where it matters;
   * a spare clock gate takes its clock from the net that feeds the gate that
     it splits and ``scan_en`` on its test pin;
-  * a constant 1 comes from the island's ``TIEHIx1``, a 2:1 select from an
-    ``AO22x1`` with a spare inverter on the select, a hold fix from the
-    ``HB4xp67``;
+  * a 2:1 select comes from an ``AO22x1`` with a spare inverter on the
+    select, and a hold fix from the ``HB4xp67``; the island's ``TIEHIx1``
+    gives a constant 1, but a block comparison that freezes the netlist's
+    cells counts it as added once it drives a pin (release 2.1 below);
   * the change lists the spares it uses under ``used`` in
     ``flow/spares.toml``, so the block's floorplan check holds them to the
     rules of logic and reports the spares still free.

@@ -640,8 +640,9 @@ Bounds
   buffer inside an island's outline.
 
 What a change does with them
-  The change that first uses spares is a later release. It lists the spares
-  that it uses under ``used`` in ``flow/spares.toml``. The floorplan check
+  Release 2.1 is the first change that uses spares (section Release 2.1 on
+  spares). A change lists the spares that it uses under ``used`` in
+  ``flow/spares.toml``, or in its own copy of the plan. The floorplan check
   then holds them to the rules of logic and leaves them out of their
   islands, so the distance and the kinds that it reports are those of the
   spares still free. A used flop must join a scan chain (its ``SI`` from the

@@ -150,7 +150,9 @@ Open, none of them a missed target, so there is no `signoff/pending`:
   path of `ID` bit 8.
 - A hold fix or the first use of a kind held once per island would empty
   that island of the kind, which the floorplan check fails (DR-38).
-- Everything left open by release 2.0 below stays open.
+- Everything left open by release 2.0 below stays open, but for its items
+  that release 2.1 closes: a change now uses spares, and the `ID` version
+  changed in metal.
 
 ## Release 2.0
 
