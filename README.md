@@ -400,7 +400,7 @@ Open, none of them a missed target, so there is no `signoff/pending`:
 | `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
 | `flow/` | the frozen outline, macro slots and pins, the spare cell plan (`spares.toml`), and the floorplan, power grid, scan, placement with the spare islands, clock tree, routing, ECO, finishing, hand-off and chip-trial stages |
 | `scripts/` | the project's own checks (Vt mix, floorplan with port registers and spare islands, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record), the supply grid's records (drop by parts with drop maps, tracks under the grid) and the hand-off table of spare cells |
-| `eco/` | the release 2.1 change: patches of the RTL, the interface note, the model, bench and cases, the recipe of spare kinds, its bus plan entry, its make stages and their helpers |
+| `eco/` | the release 2.1 change: patches of the RTL, the interface note, the model, bench and cases, the recipe of spare kinds, its bus plan entry, its make stages and their scripts |
 | `signoff/` | the sign-off configurations of release 2.0 and of the release 2.1 change, and the locked limits (a pending list stands here while a target is missed) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | the runs table and a record of each run that decided something |
