@@ -22,13 +22,11 @@ CLEAN_DIRS := build/signoff
 SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
-include tools/change_synth.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/chip_trial.mk
 include scripts/own_checks.mk
-include eco/eco.mk
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -153,36 +151,34 @@ own-checks-fail:
 	$(MAKE) grid-checks-fail
 
 # WHOLE SIGN-OFF
-# Rebuilds release 2.0 to GDS, holds it to the digest of its release and signs it off, then applies the
-# release 2.1 change to its database and signs the changed layout off with the project's own checks. The
-# hand-off views come from the changed layout. Each step runs even when an earlier one failed, and the
-# target fails at the end.
+# Rebuilds every stage to GDS and the hand-off views once, then signs the one layout off at both grades:
+# the specification's 1.0 GHz (signoff/bolster_pfl.toml) and the 1.2 GHz grade (signoff/bolster_pfl_1200.toml),
+# each with the project's own checks that read its sign-off run. Each step runs even when an earlier one
+# failed, and the target fails at the end.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-SIGNOFF_STEPS := whole-signoff worst-paths reset-x scan-flush-final clock-tree bus-plan hold-count vt-mix-final \
-    floorplan-check floorplan-check-final handoff-checks-fail chip-trial-checks-fail ir-parts grid-share \
-    regions-wrap spare-power
-
-# GDS digest of release 2.0 (runs r15 and r16)
-RELEASE_2_0_GDS_SHA256 := c4289f3bcb4d935bb14b7093e5b8e542d1f015046065c8f3b36d4c206f178d50
-
-release-2-0-gds:
-	echo "$(RELEASE_2_0_GDS_SHA256)  $(FINAL_GDS)" | sha256sum --check --strict
+GRADE_CONFIG := signoff/$(DESIGN)_1200.toml
+GRADE_OUT := build/signoff/$(DESIGN)_1200
+# The steps that read a sign-off run, once for each grade, and the steps that read only the layout
+GRADE_STEPS := whole-signoff worst-paths ir-parts spare-power
+LAYOUT_STEPS := reset-x scan-flush-final clock-tree bus-plan hold-count vt-mix-final floorplan-check \
+    floorplan-check-final handoff-checks-fail chip-trial-checks-fail grid-share regions-wrap
+SIGNOFF_STEPS := $(GRADE_STEPS) $(LAYOUT_STEPS)
+GRADE_VIEW := SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_OUT=$(GRADE_OUT) CLOCK_PERIOD_PS=833
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
+	$(MAKE) handoff
 	failed=""; \
-	$(MAKE) release-2-0-gds || failed="$$failed release-2-0-gds"; \
-	$(MAKE) whole-signoff || failed="$$failed whole-signoff-2.0"; \
-	$(MAKE) rel21-final && $(MAKE) rel21-handoff || { echo "signoff: the change did not build"; exit 1; }; \
-	for step in rel21-equivalence rel21-except-check; do $(MAKE) $$step || failed="$$failed $$step"; done; \
-	$(MAKE) rel21-steps || failed="$$failed rel21-steps"; \
+	for step in $(GRADE_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	for step in $(GRADE_STEPS); do $(MAKE) $$step $(GRADE_VIEW) || failed="$$failed $$step-1200"; done; \
+	for step in $(LAYOUT_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	    if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all steps passed"
 
 SIGNOFF_FLAGS ?=
 
-whole-signoff:
+whole-signoff: $(GRADE_DESIGN)
 	signoff run -j 8 $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 scan-flush-final:
@@ -190,6 +186,28 @@ scan-flush-final:
 
 vt-mix-final:
 	python3 scripts/vt_mix.py $(FINAL_DIR)/$(DESIGN).v --spare-prefix $(SPARE_PREFIX)
+
+# THE 1.2 GHZ GRADE
+# Its design file is design.json with the clock at 0.833 ns; the bench of the sources runs at that period.
+# A design file with two clocks must stop the generator.
+GRADE_DESIGN := build/grade_1200/design.json
+CLEAN_DIRS += build/grade_1200
+
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	python3 scripts/grade_design.py --design design.json --period-ns 0.833 --out $@
+
+grade-source-signoff: $(GRADE_DESIGN)
+	signoff run -j $(SIGNOFF_JOBS) $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade_source
+
+grade-design-fails:
+	mkdir -p build/own_checks
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["clocks"].append(dict(d["clocks"][0], port="clk2")); \
+	    json.dump(d, open(sys.argv[1], "w"))' build/own_checks/design_two_clocks.json
+	! python3 scripts/grade_design.py --design build/own_checks/design_two_clocks.json --period-ns 0.833 \
+	    --out build/own_checks/grade_two_clocks.json > build/own_checks/grade_two_clocks.txt 2>&1
+	grep -q 'has 2 clocks, not one' build/own_checks/grade_two_clocks.txt
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -203,9 +221,9 @@ ci:
 	$(MAKE) own-checks-fail
 	$(MAKE) regions-wrap
 	$(MAKE) regions-wrap-fail
-	$(MAKE) rel21-source-signoff
-	$(MAKE) rel21-source-fails
+	$(MAKE) grade-source-signoff
+	$(MAKE) grade-design-fails
 	@echo "ci: 12 passed, 0 failed"
 
 .PHONY: synth early ci-flow clean model-check source-signoff own-checks-fail ci signoff whole-signoff \
-    scan-flush-final vt-mix-final release-2-0-gds
+    scan-flush-final vt-mix-final grade-design grade-source-signoff grade-design-fails

@@ -59,7 +59,7 @@
       "+test=feedthrough",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=boundary"
+      "+test=boundary +then=neutral_enable"
     ]
   },
   "spec": "doc/interface.rst",

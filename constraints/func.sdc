@@ -1,4 +1,7 @@
-set clock_period 1000
+# The functional period in ps, from CLOCK_PERIOD_PS: 1000 for the specification's 1.0 GHz (the default)
+# and 833 for the 1.2 GHz grade. Every other constraint is the same at both grades.
+source [file join [file dirname [info script]] period.sdc]
+set clock_period $func_period
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Functional mode holds both test inputs low.

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] period.sdc]
 set clock_period 10000
 source [file join [file dirname [info script]] clocks.sdc]
 

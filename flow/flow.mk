@@ -6,6 +6,9 @@ export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro)
 export LIB_FILES := $(SLOW_LIBS)
 export DESIGN_NAME := $(DESIGN)
 export FUNC_SDC := constraints/func.sdc
+# The layout is built for the 1.2 GHz grade (833 ps) and signed off at both grades; the constraints take the
+# period from this variable.
+export CLOCK_PERIOD_PS ?= 833
 export PLACE_SITE := asap7sc7p5t
 # Repairs keep to the cells that synthesis may use, with the scan flops added.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* *_ASAP7_75t_SL

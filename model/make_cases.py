@@ -969,6 +969,166 @@ def link_pt_min_run():
     return case
 
 
+# NEUTRAL_EN (release 2.1)
+NEUTRAL_RACE_OFFSETS = list(range(18, 34)) + [25, 26, 26, 25]
+
+
+def neutral_region(rng):
+    """Every cluster passes the neutral test and holds one linked track, so every lane of every beat is valid."""
+    return one_to_one_region(rng, [rng.randint(20, 3000) for _ in range(16)])
+
+
+def busy_region(rng):
+    """Random objects, all valid, so that neutral and charged lanes mix."""
+    return random_region(rng, valid_tracks=1.0, valid_clusters=1.0, spread=12)
+
+
+def neutral_enable_run():
+    case = Case("neutral_enable", 22, phase=6)
+    rng = case.rng
+    edge = case.control_free
+
+    def next_access(write, addr, wdata=0):
+        nonlocal edge
+        case.access(edge, write, addr, wdata)
+        edge += CONTROL_SPACING + rng.randint(0, 2)
+
+    def control_from(n, value):
+        """Performed between F + 18 and F + 25 of slot n: after the deciding edge of the region before it."""
+        case.access(case.slot(n) + m.CONTROL_EDGE - n % 8 - m.ACCESS_DELAY, 1, m.ADDR_CONTROL, value)
+
+    # reset value, read-back and unused bits
+    next_access(0, m.ADDR_CONTROL)
+    next_access(0, m.ADDR_ID)
+    for pattern in (0xFFFFFFFE, 0xFFFFFFFF, 0x00000000, 0x00000001, 0xA5A5A5A4, 0x5A5A5A5B, 0x80000000,
+                    0x7FFFFFFF):
+        next_access(1, m.ADDR_CONTROL, pattern)
+        next_access(0, m.ADDR_CONTROL)
+
+    # a CONTROL write leaves the other registers alone, and their writes leave CONTROL alone
+    next_access(1, m.ADDR_CONTROL, 0xFFFFFFFE)
+    for addr in (m.ADDR_ID, m.ADDR_RADIUS2, m.ADDR_RESOLUTION, m.ADDR_STATUS, m.ADDR_LINK_PT_MIN, 0x000F):
+        next_access(0, addr)
+    for enable in (0, 1):
+        next_access(1, m.ADDR_CONTROL, enable)
+        flip = 1 - enable
+        for addr, value in ((m.ADDR_ID, m.MASK32 ^ enable), (m.ADDR_RADIUS2, m.RADIUS2_RESET | flip),
+                            (m.ADDR_RESOLUTION, m.RESOLUTION_RESET | flip), (m.ADDR_STATUS, flip),
+                            (m.ADDR_REGIONS, m.MASK32 ^ enable), (m.ADDR_LINK_PT_MIN, flip),
+                            (0x000F, m.MASK32 ^ enable), (0x0017, m.MASK32 ^ enable)):
+            next_access(1, addr, value)
+            next_access(0, m.ADDR_CONTROL)
+
+    # every address bit above the map, with NEUTRAL_EN at 1 so that an alias reads as 1
+    for bit in range(3, 16):
+        next_access(0, m.ADDR_CONTROL | (1 << bit))
+        next_access(1, m.ADDR_CONTROL | (1 << bit), rng.getrandbits(32) & ~1)
+        next_access(0, m.ADDR_CONTROL)
+
+    # NEUTRAL_EN at 0 from one region on and back at 1 from a later one, at full rate
+    case.restart(edge + 40)
+    intended = {}
+    n = 0
+    for value, count in ((0, 6), (1, 3), (0, 1), (1, 2), (0, 4), (1, 2)):
+        control_from(n, value)
+        for k in range(count):
+            region = busy_region(rng) if k == 1 else neutral_region(rng)
+            intended[case.region(n, *region)] = value
+            n += 1
+
+    # writes performed at every offset from F + 18 to F + 33, then at F + 25 and F + 26 in both directions
+    n += 1
+    race = {}
+    for i, offset in enumerate(NEUTRAL_RACE_OFFSETS):
+        value = i % 2
+        case.access(case.slot(n) + offset - m.ACCESS_DELAY, 1, m.ADDR_CONTROL, value)
+        race[case.slot(n)] = (offset, value)
+        for _ in range(4):
+            case.region(n, *neutral_region(rng))
+            n += 1
+
+    # a new value for every region, written at its deciding edge, with some empty slots between
+    n += 1
+    for k in range(16):
+        value = k % 2
+        case.access(case.slot(n) + m.CONTROL_EDGE - m.ACCESS_DELAY, 1, m.ADDR_CONTROL, value)
+        region = busy_region(rng) if k % 5 == 4 else neutral_region(rng)
+        intended[case.region(n, *region)] = value
+        n += 1 + (k in (5, 6, 11))
+    n += 1
+
+    # a reset while a region links returns NEUTRAL_EN to 1, and a read that waits through it is performed
+    # at k + 4, the first edge out of reset
+    control_from(n, 0)
+    for _ in range(8):
+        intended[case.region(n, *neutral_region(rng))] = 0
+        n += 1
+    low = case.slot(n - 1) + 14 - m.RESET_ENTRY
+    high = low + 6
+    case.reset(low, high)
+    case.control_free = high
+    case.access(high, 0, m.ADDR_CONTROL)
+    case.restart(high + m.RESET_EXIT)
+    case.tag = rng.getrandbits(8)
+    n = 0
+    for _ in range(3):
+        intended[case.region(n, *neutral_region(rng))] = 1
+        n += 1
+
+    # a write that waits through a reset is performed at k + 4 and applies to the region sampled there
+    n += 10
+    for _ in range(3):
+        intended[case.region(n, *neutral_region(rng))] = 1
+        n += 1
+    low = case.slot(n - 1) + 20
+    high = low + 5
+    case.reset(low, high)
+    case.control_free = high - 1
+    case.access(high - 1, 1, m.ADDR_CONTROL, 0)
+    case.restart(high + m.RESET_EXIT)
+    case.tag = rng.getrandbits(8)
+    for n in (0, 1):
+        intended[case.region(n, *neutral_region(rng))] = 0
+    case.access(case.slot(0) + 30, 0, m.ADDR_CONTROL)
+    case.access(case.slot(3) + m.CONTROL_EDGE - m.ACCESS_DELAY, 1, m.ADDR_CONTROL, 1)
+    for n in range(3, 6):
+        intended[case.region(n, *neutral_region(rng))] = 1
+    case.access(case.slot(6) + 70, 0, m.ADDR_CONTROL)
+    case.access(case.control_free, 0, m.ADDR_ID)
+
+    # every region that leaves the block must take the value intended, and lose its neutral candidates alone
+    result = case.finish()
+    shown = {o.source - 7 for o in result.outputs}
+    used = {start: (radius2, resolution, region) for start, _, radius2, resolution, region in result.regions
+            if start in shown}
+    for start, value in intended.items():
+        if start not in shown:
+            assert any(0 < r.entry - start <= m.FIRST_OUTPUT + 7 for r in result.resets), \
+                f"region at {start} never leaves the block"
+        else:
+            assert used[start][2].neutral_en == value, f"region at {start} takes NEUTRAL_EN {1 - value}"
+    for first, (offset, value) in race.items():
+        for k in range(4):
+            start = first + m.SLOT * k
+            assert (used[start][2].neutral_en == value) == (offset <= m.SLOT * k + m.CONTROL_EDGE), \
+                f"write at F + {offset} seen by the region at F + {m.SLOT * k}"
+    disabled = 0
+    for start, (radius2, resolution, region) in used.items():
+        tracks = m.unpack_track_beats([case.schedule.trk[start + b].data for b in range(8)])
+        clusters = m.unpack_cluster_beats([case.schedule.clu[start + b].data for b in range(8)])
+        enabled = m.link_region(tracks, clusters, radius2, resolution, region.link_pt_min)
+        assert any(enabled.neutral) and any(region.calo), f"region at {start} shows too little"
+        if region.neutral_en:
+            assert region.beats == enabled.beats
+            continue
+        disabled += 1
+        assert not any(region.neutral)
+        assert [valid for valid, _ in region.beats] == [valid & 0x3 for valid, _ in enabled.beats]
+        assert [data for _, data in region.beats] == [data & (1 << 128) - 1 for _, data in enabled.beats]
+    assert disabled >= 40, f"only {disabled} regions with NEUTRAL_EN at 0"
+    return case
+
+
 RUNS = {
     "workload": workload,
     "empty_slots": empty_slots,
@@ -983,6 +1143,7 @@ RUNS = {
     "mixed_2": lambda: mixed(2),
     "boundary": boundary,
     "link_pt_min": link_pt_min_run,
+    "neutral_enable": neutral_enable_run,
 }
 
 

@@ -7,6 +7,7 @@ FIRST_OUTPUT = 46             # first output beat changes at F + 46
 RADIUS2_EDGE = 19             # last RADIUS2 write that a region uses
 RESOLUTION_EDGE = 25          # last RESOLUTION write that a region uses
 LINK_PT_MIN_EDGE = 10         # last LINK_PT_MIN write that a region uses
+CONTROL_EDGE = 25             # last CONTROL write that a region uses
 RESET_ENTRY = 4               # block enters reset at j + 4
 RESET_EXIT = 4                # first beat taken at k + 4
 ACCESS_DELAY = 2              # access performed at s + 2
@@ -21,14 +22,17 @@ ADDR_STATUS = 0x0003
 ADDR_ALIGN_ERRORS = 0x0004
 ADDR_REGIONS = 0x0005
 ADDR_LINK_PT_MIN = 0x0006
-ID_VALUE = 0x50460200 | LINK_COLUMNS
+ADDR_CONTROL = 0x0007
+ID_VALUE = 0x50460300 | LINK_COLUMNS
 RADIUS2_RESET = 0x400
 RESOLUTION_RESET = 0x10
 STATUS_RESET = 0x2
 LINK_PT_MIN_RESET = 0
+CONTROL_RESET = 0x1
 RADIUS2_MASK = (1 << 21) - 1
 RESOLUTION_MASK = 0xFFFF
 LINK_PT_MIN_MASK = 0xFFFF
+CONTROL_MASK = 0x1
 STATUS_ALIGN_ERROR = 0x1
 STATUS_RESET_SEEN = 0x2
 
@@ -118,9 +122,10 @@ class RegionResult:
     calo: list
     beats: list               # 8 of (cand_valid, cand_data)
     link_pt_min: int = 0
+    neutral_en: int = 1
 
 
-def link_region(tracks, clusters, radius2, resolution, link_pt_min=0):
+def link_region(tracks, clusters, radius2, resolution, link_pt_min=0, neutral_en=1):
     assert len(tracks) == 16 and len(clusters) == 16
     links = [[int(t.valid == 1 and c.valid == 1 and t.pt >= link_pt_min and distance2(t, c) <= radius2)
               for c in clusters] for t in tracks]
@@ -135,7 +140,7 @@ def link_region(tracks, clusters, radius2, resolution, link_pt_min=0):
         counts.append(count)
         shares.append(share)
         diffs.append(diff)
-        neutral.append(int(cluster.valid == 1 and diff > resolution))
+        neutral.append(int(cluster.valid == 1 and diff > resolution and neutral_en == 1))
 
     accs, calo = [], []
     for i, track in enumerate(tracks):
@@ -156,7 +161,7 @@ def link_region(tracks, clusters, radius2, resolution, link_pt_min=0):
                 valid |= 1 << (2 + lane)
                 data |= pack_neutral(clusters[i], diffs[i], min(counts[i], 7)) << (128 + 48 * lane)
         beats.append((valid, data))
-    return RegionResult(links, sums, counts, shares, diffs, neutral, accs, calo, beats, link_pt_min)
+    return RegionResult(links, sums, counts, shares, diffs, neutral, accs, calo, beats, link_pt_min, neutral_en)
 
 
 def pack_track_beats(tracks):
@@ -364,10 +369,12 @@ def frame_slots(schedule, resets):
 
 
 class RegisterTimeline:
-    """RADIUS2, RESOLUTION and LINK_PT_MIN values, from exact writes and reset entries."""
+    """RADIUS2, RESOLUTION, LINK_PT_MIN and CONTROL values, from exact writes and reset entries."""
 
-    RESET = {ADDR_RADIUS2: RADIUS2_RESET, ADDR_RESOLUTION: RESOLUTION_RESET, ADDR_LINK_PT_MIN: LINK_PT_MIN_RESET}
-    MASK = {ADDR_RADIUS2: RADIUS2_MASK, ADDR_RESOLUTION: RESOLUTION_MASK, ADDR_LINK_PT_MIN: LINK_PT_MIN_MASK}
+    RESET = {ADDR_RADIUS2: RADIUS2_RESET, ADDR_RESOLUTION: RESOLUTION_RESET, ADDR_LINK_PT_MIN: LINK_PT_MIN_RESET,
+             ADDR_CONTROL: CONTROL_RESET}
+    MASK = {ADDR_RADIUS2: RADIUS2_MASK, ADDR_RESOLUTION: RESOLUTION_MASK, ADDR_LINK_PT_MIN: LINK_PT_MIN_MASK,
+            ADDR_CONTROL: CONTROL_MASK}
 
     def __init__(self, resets, writes):
         self.events = []
@@ -416,7 +423,7 @@ def simulate(schedule):
         if op.write and op.addr in (ADDR_RADIUS2, ADDR_RESOLUTION):
             assert window[0] == window[1], f"write at {op.edge} is held over a reset"
             writes.append((window[0], op.addr, op.wdata))
-        elif op.write and op.addr == ADDR_LINK_PT_MIN:
+        elif op.write and op.addr in (ADDR_LINK_PT_MIN, ADDR_CONTROL):
             # a write held over a reset is performed at max(s + 2, k + 4)
             writes.append((window[0], op.addr, op.wdata))
     timeline = RegisterTimeline(resets, writes)
@@ -430,9 +437,10 @@ def simulate(schedule):
         radius2 = timeline.value(ADDR_RADIUS2, start + RADIUS2_EDGE)
         resolution = timeline.value(ADDR_RESOLUTION, start + RESOLUTION_EDGE)
         link_pt_min = timeline.value(ADDR_LINK_PT_MIN, start + LINK_PT_MIN_EDGE)
+        neutral_en = timeline.value(ADDR_CONTROL, start + CONTROL_EDGE)
         tracks = unpack_track_beats([schedule.trk[start + b].data for b in range(8)])
         clusters = unpack_cluster_beats([schedule.clu[start + b].data for b in range(8)])
-        result = link_region(tracks, clusters, radius2, resolution, link_pt_min)
+        result = link_region(tracks, clusters, radius2, resolution, link_pt_min, neutral_en)
         regions.append((start, slot.tag, radius2, resolution, result))
         for b, (valid, data) in enumerate(result.beats):
             edge = start + FIRST_OUTPUT + b
@@ -530,7 +538,7 @@ def read_value(schedule, resets, errors, accepted, timeline, addr, edge):
     """(mode, lo, hi) for a read performed at edge, that is the value held before edge."""
     if addr == ADDR_ID:
         return MODE_MASK, ID_VALUE, MASK32
-    if addr in (ADDR_RADIUS2, ADDR_RESOLUTION, ADDR_LINK_PT_MIN):
+    if addr in (ADDR_RADIUS2, ADDR_RESOLUTION, ADDR_LINK_PT_MIN, ADDR_CONTROL):
         return MODE_MASK, timeline.value(addr, edge - 1), MASK32
     if addr == ADDR_STATUS:
         value, mask = status_value(schedule, resets, errors, edge)

@@ -4,7 +4,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from pfl_model import (Cluster, Schedule, Track, distance2, link_region, pack_charged, pack_neutral,
-                       simulate, ADDR_ALIGN_ERRORS, ADDR_ID, ADDR_LINK_PT_MIN, ADDR_REGIONS, MODE_MASK, MODE_RANGE)
+                       simulate, ADDR_ALIGN_ERRORS, ADDR_CONTROL, ADDR_ID, ADDR_LINK_PT_MIN, ADDR_REGIONS,
+                       ADDR_RESOLUTION, MODE_MASK, MODE_RANGE)
 
 NULL_TRACK = Track()
 NULL_CLUSTER = Cluster()
@@ -188,13 +189,66 @@ def test_link_pt_min_register():
     assert [region.link_pt_min for *_, region in result.regions] == [0x21, 0x21, 0x29]
     assert [region.counts[0] for *_, region in result.regions] == [1, 1, 0]
     assert (s.ctl[2].mode, s.ctl[2].lo) == (MODE_MASK, 0x29)
-    assert s.ctl[3].lo == 0x50460202
+    assert s.ctl[3].lo == 0x50460302
 
     s.reset(300, 306)
     s.access(320, 0, ADDR_LINK_PT_MIN)
     s.end = 500
     simulate(s)
     assert s.ctl[-1].lo == 0
+
+
+def test_neutral_enable_off():
+    tracks, clusters = padded([Track(1, 100, 0, 0, 7), Track(1, 30, 0, 300, 8)],
+                              [Cluster(1, 300, 3, 4, 5), Cluster(1, 90, 0, 300, 6), Cluster(1, 500, 200, 0, 1)])
+    enabled = link_region(tracks, clusters, 0x400, 16)
+    disabled = link_region(tracks, clusters, 0x400, 16, 0, 0)
+    assert enabled.neutral[:3] == [1, 1, 1] and disabled.neutral == [0] * 16
+    assert [valid for valid, _ in enabled.beats[:2]] == [0b1111, 0b0100]
+    assert [valid for valid, _ in disabled.beats[:2]] == [0b0011, 0b0000]
+    for (_, on), (_, off) in zip(enabled.beats, disabled.beats):
+        assert off >> 128 == 0
+        assert off == on & (1 << 128) - 1
+    assert disabled.calo == enabled.calo and disabled.sums == enabled.sums and disabled.diffs == enabled.diffs
+    assert disabled.calo[:2] == [300, 90]
+    assert link_region(tracks, clusters, 0x400, 16, 0, 1).beats == enabled.beats
+
+
+def test_control_register():
+    s = Schedule(end=600)
+    s.rst.append((6, 1))
+    tracks, clusters = padded([Track(1, 20, 0, 0)], [Cluster(1, 500, 0, 0), Cluster(1, 400, 100, 100)])
+    start = 12
+    for region in range(6):
+        s.pair(start + 8 * region, region, tracks, clusters)
+    s.access(8, 0, ADDR_CONTROL)
+    s.access(start + 8 + 25 - 2, 1, ADDR_CONTROL, 0xFFFFFFFE)              # performed at F + 25
+    s.access(start + 24 + 26 - 2, 1, ADDR_CONTROL, 0x00000003)             # performed at F + 26
+    s.access(start + 8 * 5 + 25 - 2, 1, ADDR_RESOLUTION, 0)                # same edge, another register
+    s.access(200, 0, ADDR_CONTROL)
+    result = simulate(s)
+    assert [region.neutral_en for *_, region in result.regions] == [1, 0, 0, 0, 1, 1]
+    assert [region.beats[0][0] for *_, region in result.regions] == [0b1101, 0b0001, 0b0001, 0b0001, 0b1101,
+                                                                      0b1101]
+    assert [resolution for _, _, _, resolution, _ in result.regions] == [16] * 5 + [0]
+    assert (s.ctl[0].mode, s.ctl[0].lo, s.ctl[0].hi) == (MODE_MASK, 1, 0xFFFFFFFF)
+    assert s.ctl[-1].lo == 1
+
+    # the reset returns NEUTRAL_EN to 1, and a write that waits through it is performed at k + 4
+    s.access(210, 1, ADDR_CONTROL, 0)
+    s.access(220, 0, ADDR_CONTROL)
+    s.reset(240, 246)
+    s.access(246, 0, ADDR_CONTROL)
+    s.access(330, 1, ADDR_CONTROL, 0)
+    s.reset(328, 334)
+    s.pair(338, 9, tracks, clusters)
+    s.pair(346, 10, tracks, clusters)
+    s.access(346 + 25 - 2, 1, ADDR_CONTROL, 1)
+    s.access(420, 0, ADDR_CONTROL)
+    result = simulate(s)
+    assert [read.lo for read in s.ctl if not read.write][-3:] == [0, 1, 1]
+    assert [(start, region.neutral_en) for start, *_, region in result.regions][-2:] == [(338, 0), (346, 1)]
+    assert result.regions[-2][4].beats[0][1] >> 128 == 0
 
 
 def run_all():

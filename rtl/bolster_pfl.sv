@@ -59,6 +59,7 @@ module bolster_pfl
   logic [15:0] link_pt_min;
   logic        access_clk;
   logic [15:0] resolution;
+  logic        neutral_enable;
 
   control_port control_port (
     .clk       (clk),
@@ -91,7 +92,8 @@ module bolster_pfl
     .region_accepted (region_accepted),
     .radius2         (radius2),
     .resolution      (resolution),
-    .link_pt_min     (link_pt_min)
+    .link_pt_min     (link_pt_min),
+    .neutral_enable  (neutral_enable)
   );
 
   // FEEDTHROUGH
@@ -403,6 +405,7 @@ module bolster_pfl
       .link           (link),
       .linked_pt      (linked_pt),
       .resolution     (resolution),
+      .neutral_enable (neutral_enable),
       .sum_token      (sum_token),
       .sum            (sum),
       .energy         (energy),

@@ -17,6 +17,7 @@ module column_sum
 
   // configuration
   input  logic [15:0] resolution,
+  input  logic        neutral_enable,
 
   // divider
   output token_t      sum_token,
@@ -134,6 +135,7 @@ module column_sum
   // RESOLUTION
   logic        resolution_clk;
   logic [15:0] resolution_copy;
+  logic        neutral_enable_copy;
 
   clock_gate resolution_gate (
     .clk       (clk),
@@ -144,6 +146,7 @@ module column_sum
 
   always_ff @(posedge resolution_clk) begin
     resolution_copy <= resolution;
+    neutral_enable_copy <= neutral_enable;
   end
 
   // NEUTRAL DELAY
@@ -154,7 +157,7 @@ module column_sum
   neutral_result_t tested;
   neutral_result_t [NEUTRAL_SPAN:0] neutral_delay;
 
-  assign tested = '{pass: delay_valid && delay_positive && delay_difference > resolution_copy,
+  assign tested = '{pass: delay_valid && delay_positive && delay_difference > resolution_copy && neutral_enable_copy,
                     energy: delay_difference,
                     count: delay_count};
 

@@ -14,7 +14,8 @@ module config_regs
   input  logic        region_accepted,
   output logic [20:0] radius2,
   output logic [15:0] resolution,
-  output logic [15:0] link_pt_min
+  output logic [15:0] link_pt_min,
+  output logic        neutral_enable
 );
 
   localparam logic [15:0] ID_ADDRESS = 16'h0000;
@@ -24,8 +25,9 @@ module config_regs
   localparam logic [15:0] ALIGN_ERRORS_ADDRESS = 16'h0004;
   localparam logic [15:0] REGIONS_ADDRESS = 16'h0005;
   localparam logic [15:0] LINK_PT_MIN_ADDRESS = 16'h0006;
+  localparam logic [15:0] CONTROL_ADDRESS = 16'h0007;
 
-  localparam logic [31:0] IDENTITY = {16'h5046, 8'h02, 8'(LINK_COLUMNS)};
+  localparam logic [31:0] IDENTITY = {16'h5046, 8'h03, 8'(LINK_COLUMNS)};
 
   logic        align_error_seen;
   logic        reset_seen;
@@ -70,6 +72,14 @@ module config_regs
       link_pt_min <= reg_wdata[15:0];
   end
 
+  // NEUTRAL ENABLE
+  always_ff @(posedge access_clk) begin
+    if (rst)
+      neutral_enable <= 1'b1;
+    else if (reg_write && reg_addr == CONTROL_ADDRESS)
+      neutral_enable <= reg_wdata[0];
+  end
+
   // READ
   always_comb begin
     reg_rdata = '0;
@@ -82,6 +92,7 @@ module config_regs
         ALIGN_ERRORS_ADDRESS: reg_rdata = {16'd0, align_errors};
         REGIONS_ADDRESS:      reg_rdata = regions;
         LINK_PT_MIN_ADDRESS:  reg_rdata = {16'd0, link_pt_min};
+        CONTROL_ADDRESS:      reg_rdata = {31'd0, neutral_enable};
         default:              reg_rdata = '0;
       endcase
     end

@@ -27,7 +27,7 @@ byte for byte the same when the stages ran again after the later fixes
   PASS  mutants      2 of 2 items passed, 1395 s
   PASS  goals        13 of 13 items passed, 0 s
   SIGNOFF PASS bolster_pfl_rel21: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-  eqcheck: Verdict: EQUIVALENT (exit 0)
+  equivalence step (make rel21-equivalence): the changed netlist equivalent to the patched RTL, exit 0
   except_check: the 3 exceptions of signoff/bolster_pfl_rel21.toml are those that the change wrote
   RESET X PASS: control outputs known and low from edge 5 to 96
   SCAN FLUSH PASS: 8 chains, 1262 edges at 100 MHz

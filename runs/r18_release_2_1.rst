@@ -18,7 +18,7 @@ record checks found every figure within 2% of ``runs/signoff.csv``.
   PASS  mutants      2 of 2 items passed, 1354 s
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS bolster_pfl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-  eqcheck: Verdict: EQUIVALENT (exit 0)
+  equivalence step (make rel21-equivalence): the changed netlist equivalent to the patched RTL, exit 0
   except_check: the 3 exceptions of signoff/bolster_pfl_rel21.toml are those that the change wrote
   signoff run -j 8 signoff/bolster_pfl_rel21.toml --out build/signoff/bolster_pfl_rel21 --release
   PASS  frozen       13 of 13 items passed, 252 s

@@ -16,7 +16,7 @@ module bolster_pfl_tb;
   localparam int FT_SLOTS = 4096;
   localparam int HUB_EDGES = 9000;
   localparam int MAX_REPORTS = 40;
-  localparam logic [31:0] ID_VALUE = 32'h50460202;
+  localparam logic [31:0] ID_VALUE = 32'h50460302;
 
   real   period_ns;
   string test_name;
@@ -544,7 +544,7 @@ module bolster_pfl_tb;
   end
 
   // HUB PHASE OF THE CONTROL RUN
-  logic [31:0] shadow [7];
+  logic [31:0] shadow [8];
 
   function automatic void reset_shadow();
     shadow[0] = ID_VALUE;
@@ -554,10 +554,11 @@ module bolster_pfl_tb;
     shadow[4] = 32'h0;
     shadow[5] = 32'h0;
     shadow[6] = 32'h0;
+    shadow[7] = 32'h1;
   endfunction
 
   function automatic logic [31:0] shadow_value(logic [15:0] address);
-    return address < 7 ? shadow[address[2:0]] : 32'h0;
+    return address < 8 ? shadow[address[2:0]] : 32'h0;
   endfunction
 
   function automatic void shadow_write(logic [15:0] address, logic [31:0] data);
@@ -566,6 +567,7 @@ module bolster_pfl_tb;
       16'h0002: shadow[2] = data & 32'h0000ffff;
       16'h0003: shadow[3] = shadow[3] & ~(data & 32'h3);
       16'h0006: shadow[6] = data & 32'h0000ffff;
+      16'h0007: shadow[7] = data & 32'h00000001;
       default: ;
     endcase
   endfunction
@@ -637,20 +639,20 @@ module bolster_pfl_tb;
   endtask
 
   task automatic hub_phase();
-    logic [15:0] unmapped [6] = '{16'h0046, 16'h0007, 16'h0010, 16'h0201, 16'h8001, 16'hffff};
+    logic [15:0] unmapped [6] = '{16'h0046, 16'h0017, 16'h0010, 16'h0201, 16'h8001, 16'hffff};
     wait (driver_busy == 1'b0 && control_idle === 1'b1);
     hub_owns = 1'b1;
     pulse_reset(6);
 
     // every register and some empty addresses, through the hub
-    for (int a = 0; a < 7; a++)
+    for (int a = 0; a < 8; a++)
       hub_read(16'(a));
     foreach (unmapped[i])
       hub_read(unmapped[i]);
     for (int pass = 0; pass < 2; pass++) begin
-      for (int a = 0; a < 7; a++)
+      for (int a = 0; a < 8; a++)
         hub_write_register(16'(a), pass == 0 ? 32'hffffffff : 32'h5a5a5a5a ^ 32'(a));
-      for (int a = 0; a < 7; a++)
+      for (int a = 0; a < 8; a++)
         hub_read(16'(a));
     end
     foreach (unmapped[i])
@@ -658,6 +660,11 @@ module bolster_pfl_tb;
     hub_read(16'h0001);
     hub_read(16'h0002);
     hub_read(16'h0006);
+    hub_read(16'h0007);
+
+    // NEUTRAL_EN cleared here comes back with the first reset trial
+    hub_write_register(16'h0007, 32'hfffffffe);
+    hub_read(16'h0007);
 
     // rst_n asserted at every core cycle around a read and a write, from before the request is sampled to
     // after the acknowledge has fallen
@@ -689,6 +696,7 @@ module bolster_pfl_tb;
         hub_read(16'h0003);
         hub_write_register(16'h0003, 32'h3);
       end
+    hub_read(16'h0007);
     repeat (20) @(negedge clk);
   endtask
 

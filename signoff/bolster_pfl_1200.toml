@@ -1,0 +1,14 @@
+# The 1.2 GHz grade of the same layout: func at 0.833 ns. Its design file is design.json with the clock
+# at 0.833 ns (make grade-design), so that the bench, gate simulation and power run at that period.
+include = ["signoff/bolster_pfl_1200.limits.toml", "signoff/bolster_pfl_common.toml"]
+design = "build/grade_1200/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLOCK_PERIOD_PS = "833" }
