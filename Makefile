@@ -164,7 +164,7 @@ GRADE_STEPS := whole-signoff worst-paths ir-parts spare-power
 LAYOUT_STEPS := reset-x scan-flush-final clock-tree bus-plan hold-count vt-mix-final floorplan-check \
     floorplan-check-final handoff-checks-fail chip-trial-checks-fail grid-share regions-wrap
 SIGNOFF_STEPS := $(GRADE_STEPS) $(LAYOUT_STEPS)
-GRADE_VIEW := SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_OUT=$(GRADE_OUT) CLOCK_PERIOD_PS=833
+GRADE_VIEW := SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_OUT=$(GRADE_OUT) CLOCK_PERIOD_PS=833 OWN_CHECKS_DIR=build/own_checks_1200
 
 signoff:
 	$(MAKE) synth

@@ -33,9 +33,9 @@ export PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 export PORT_BRANCH_WIRE_LAYER := M6
 export PORT_CLOCK_SIZES := $(foreach size,3 4 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_L)
 # Port registers beyond the window from the mean clock arrival are listed, and beyond the limit (the
-# clock check's 5% of the period) they stop the stage.
-export PORT_REGISTER_WINDOW := 40  # ps
-export PORT_REGISTER_LIMIT := 50  # ps
+# clock check's 5% of the 1.2 GHz grade's 833 ps) they stop the stage.
+export PORT_REGISTER_WINDOW := 35  # ps
+export PORT_REGISTER_LIMIT := 41  # ps
 
 # TIMING REPAIR
 # The setup margin of 45 ps keeps the func slack at SS clear of the spread that a change of placement gives:
@@ -60,9 +60,10 @@ export SCAN_IN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
 # ENGINEERING CHANGES
 # Ends below these targets are repaired (ps), on the parasitics of ECO_SPEF_DIR where it is given. Hold
-# on paths from the ports reads a few ps worse at sign-off than on the flow's extraction.
+# on paths from the ports reads about 5 ps worse at sign-off than on the flow's extraction (ft_in bits,
+# 1.2 GHz trial), so the hold target keeps 5 ps at sign-off.
 export ECO_SETUP_TARGET ?= 0
-export ECO_HOLD_TARGET ?= 5
+export ECO_HOLD_TARGET ?= 10
 export ECO_SPEF_DIR ?=
 
 # ROUTING

@@ -467,9 +467,23 @@ proc input_hold_slack {port corner} {
   return $slack
 }
 
+# Loads whose paths from the port keep the margin at both corners without a cell, such as a clock gate's
+# enable, whose clock arrives ahead of the registers, take the port buffer beside the cell instead, so that
+# the cell's delay does not cut into their setup.
+proc load_hold_short {port pin margin} {
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -from [get_ports $port] -through $pin \
+        -group_path_count 1] {
+      if {[get_property $path slack] < $margin} { return 1 }
+    }
+  }
+  return 0
+}
+
 estimate_parasitics -placement
 set margin $::env(PORT_HOLD_MARGIN)
 set misses {}
+set shared_bits 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if {![llength [lmap pattern $::env(PORT_INPUTS) { if {[string match $pattern $port]} { set pattern } else continue }]]} continue
@@ -504,8 +518,22 @@ foreach miss $misses {
   }
   set box [$bterm getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set cell [insert_buffer -buffer_cell $chosen -net [get_nets [[$bterm getNet] getName]] -location $location \
-    -buffer_name port_hold -net_name port_hold_net]
+  set net [get_nets [[$bterm getNet] getName]]
+  set short_loads {}
+  set free_loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[load_hold_short $port $pin $margin]} { lappend short_loads $pin } else { lappend free_loads $pin }
+  }
+  if {[llength $short_loads] && [llength $free_loads]} {
+    set cell [insert_buffer -buffer_cell $chosen -net $net -load_pins $short_loads -location $location \
+      -buffer_name port_hold -net_name port_hold_net]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $net -load_pins $free_loads -location $location \
+      -buffer_name port_hold_bypass -net_name port_hold_bypass_net
+    incr shared_bits
+  } else {
+    set cell [insert_buffer -buffer_cell $chosen -net $net -location $location -buffer_name port_hold \
+      -net_name port_hold_net]
+  }
   lappend cells [list $port $cell]
 }
 
@@ -554,6 +582,7 @@ if {[llength $misses]} {
   puts $report [format "input hold cells: worst before %.1f ps (%s, fast), after %.1f ps (%s, %s)" \
     [lindex $misses 0 2] [lindex $misses 0 0] {*}$worst]
 }
+puts $report "input hold cells: $shared_bits bits give loads that need no cell a port buffer of their own"
 puts $report "input hold cells: [llength $misses] of the inputs missed the margin, given [join [lmap {cell count} $placed { list $count $cell }] {, }]"
 close $report
 

@@ -129,7 +129,21 @@ worst-paths:
 	python3 scripts/worst_paths.py $(PATHS_DIR)/func_SS_setup.rpt $(PATHS_DIR)/func_FF_hold.rpt \
 	    $(PATHS_DIR)/shift_FF_hold.rpt --limit 10 | tee $(PATHS_DIR)/worst_paths.txt
 
-.PHONY: worst-paths
+# Every setup path at SS under the grade's own goal, by the units of its start and end, for the run records.
+PATH_GROUPS_MARGIN ?= 0.015
+
+path-groups:
+	test -s $(FINAL_DEF)
+	test -s $(PATHS_SPEF_DIR)/SS.spef
+	test -s $(SIGNOFF_OUT)/timing/func/SS/effective.sdc
+	mkdir -p $(PATHS_DIR)
+	PATHS_LIBS="$(SLOW_LIBS)" PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef PATHS_SDC=$(SIGNOFF_OUT)/timing/func/SS/effective.sdc \
+	    PATHS_CHECK=max PATHS_COUNT=100000 PATHS_SLACK_MAX=$(PATH_GROUPS_MARGIN) PATHS_OUT=$(PATHS_DIR)/func_SS_groups.rpt \
+	    $(PATHS_RUN) > $(PATHS_DIR)/func_SS_groups.log 2>&1
+	python3 scripts/worst_paths.py $(PATHS_DIR)/func_SS_groups.rpt --limit 10 --groups $(PATH_GROUPS_MARGIN) \
+	    | tee $(PATHS_DIR)/path_groups.txt
+
+.PHONY: worst-paths path-groups
 
 # SUPPLY GRID
 # Where the static drop of each rail builds up, part by part of the grid, at the worst instance, at the worst

@@ -48,16 +48,46 @@ def paths(text):
     return found
 
 
+def unit(pin):
+    """The instance that holds a path's end, with indices as [*]; a port stands for itself."""
+    name = re.sub(r"\[\d+\]", "[*]", pin.split("/")[0])
+    parts = re.split(r"\.(?![^\[]*\])", name)
+    return ".".join(parts[:-1]) if len(parts) > 1 else ("port " + name if "/" not in pin else "top")
+
+
+def groups(found, margin):
+    """Paths under the margin, by the units of their start and end."""
+    table = {}
+    for item in found:
+        if item["slack"] >= margin:
+            continue
+        key = (unit(item["start"]), unit(item["end"]))
+        entry = table.setdefault(key, {"count": 0, "worst": item})
+        entry["count"] += 1
+        if item["slack"] < entry["worst"]["slack"]:
+            entry["worst"] = item
+    print(f"  {'paths':>5}  {'worst':>7}  {'cells':>6}  {'wires':>6}  {'stages':>6}  start unit -> end unit, "
+          f"paths under {1000 * margin:.1f} ps, times in ps")
+    for (start, end), entry in sorted(table.items(), key=lambda pair: pair[1]["worst"]["slack"]):
+        worst = entry["worst"]
+        print(f"  {entry['count']:5d}  {1000 * worst['slack']:7.1f}  {1000 * worst['cell']:6.1f}  "
+              f"{1000 * worst['wire']:6.1f}  {worst['stages']:6d}  {start} -> {end}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", nargs="+")
     parser.add_argument("--limit", type=int, default=5)
+    parser.add_argument("--groups", type=float, help="also group the paths under this slack (ns) by unit")
     args = parser.parse_args()
     for path in args.report:
         with open(path) as text:
             found = paths(text.read())
         if not found:
             sys.exit(f"worst_paths: no path in {path}")
+        if args.groups is not None:
+            print(f"{path}")
+            groups(found, args.groups)
         found.sort(key=lambda item: item["slack"])
         print(f"{path}")
         print(f"  {'slack':>7}  {'arrival':>7}  {'cells':>6}  {'wires':>6}  {'stages':>6}  start -> end, times in ps")

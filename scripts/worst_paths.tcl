@@ -19,8 +19,12 @@ read_sdc $::env(PATHS_SDC)
 # Input pins are listed too, so that each stage's wire delay stands apart from its cell delay.
 set fields {input_pin slew cap fanout}
 set out $::env(PATHS_OUT)
+set limit {}
+if {[info exists ::env(PATHS_SLACK_MAX)] && $::env(PATHS_SLACK_MAX) ne ""} {
+  set limit [list -slack_max $::env(PATHS_SLACK_MAX)]
+}
 report_checks -path_delay $::env(PATHS_CHECK) -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 \
-  -fields $fields -digits 4 > $out
+  {*}$limit -fields $fields -digits 4 > $out
 if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
   foreach pattern $::env(PATHS_FROM) {
     report_checks -path_delay $::env(PATHS_CHECK) -from [get_ports $pattern] \

@@ -19,13 +19,15 @@ memory, bank and lane; the supply straps are hidden).
 
 ## Targets and results
 
-The design is signed off as release 2.1, a metal-only change on release
-2.0's layout: the change's sign-off, with every own check passing, ran in
-run r17 (which wrote its rows of `runs/signoff.csv`), and `make signoff` from
-a clean checkout rebuilds release 2.0 byte for byte, signs it off, builds the
-change and signs it off, under the sign-off command's release bars in run
-r18 (release 2.1 below). The table gives the
-changed layout's figures; release 2.0's are in its section. Figures that
+From release 3.0 the sources hold release 2.1's function (`CONTROL.NEUTRAL_EN`
+and `ID` 0x50460302), and one layout is built for the 1.2 GHz grade and
+signed off at both grades (`signoff/bolster_pfl.toml` at 1.0 GHz,
+`signoff/bolster_pfl_1200.toml` at 1.2 GHz). Until that layout is signed off,
+the table gives release 2.1's figures, built at commit 1199e4e: the change's
+sign-off, with every own check passing, ran in run r17 (which wrote its rows
+of `runs/signoff.csv`), and a clean `make signoff` of that commit rebuilt
+release 2.0 byte for byte, signed it off, built the change and signed it off,
+under the sign-off command's release bars in run r18. Figures that
 rest on the SRAMs' typical-only timing views are estimates.
 
 | target | required | measured | run |
@@ -93,8 +95,10 @@ byte (see the r13 record). Release 2.0 is rebuilt byte for byte by every
 Release 2.1 is a metal-only change on the release 2.0 layout, the first
 that uses its spare cells: `CONTROL` at 0x0007 with `NEUTRAL_EN` (reset 1),
 which drops every neutral candidate of a region while it is 0, and `ID`
-version 3 (0x50460302). The sources stay at release 2.0, and `make
-signoff` builds both. The design is in the design plan (section Release 2.1
+version 3 (0x50460302). At its commit 1199e4e the sources stayed at release
+2.0, and `make signoff` built both. From release 3.0 the patches are part of
+the sources, and the change's folder and targets below stand only at that
+commit. The design is in the design plan (section Release 2.1
 on spares), its review in the design review (DR-37 to DR-42), the tests in
 the verification notes (section Neutral enable), and the runs in
 `runs/r17_release_2_1_change.rst` and `runs/r18_release_2_1.rst` (the
@@ -400,8 +404,7 @@ Open, none of them a missed target, so there is no `signoff/pending`:
 | `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
 | `flow/` | the frozen outline, macro slots and pins, the spare cell plan (`spares.toml`), and the floorplan, power grid, scan, placement with the spare islands, clock tree, routing, ECO, finishing, hand-off and chip-trial stages |
 | `scripts/` | the project's own checks (Vt mix, floorplan with port registers and spare islands, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record), the supply grid's records (drop by parts with drop maps, tracks under the grid) and the hand-off table of spare cells |
-| `eco/` | the release 2.1 change: patches of the RTL, the interface note, the model, bench and cases, the recipe of spare kinds, its bus plan entry, its make stages and their scripts |
-| `signoff/` | the sign-off configurations of release 2.0 and of the release 2.1 change, and the locked limits (a pending list stands here while a target is missed) |
+| `signoff/` | the sign-off configurations of the two grades and the part that they share, and the locked limits (a pending list stands here while a target is missed) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | the runs table and a record of each run that decided something |
 
@@ -414,31 +417,26 @@ bad case, the flow through global placement at the frozen outline with the
 spare islands and the equivalence proof, the early sign-off check and the
 floorplan check, the scan flush on the placed netlist, each own check
 against its bad inputs, the `REGIONS` wrap bench with its bad case, and the
-release 2.1 copy's sources (its patches applied, its bench run by the sign-off
-command, and a copy whose patch no longer applies stopped). It takes about
-13 minutes. `.ci/run` installs what it needs, among it the
-distribution's numpy and scipy, with which the grid's drop analysis solves
-its network.
+bench of the 1.2 GHz grade (the sign-off command's bench at 0.833 ns, with
+the grade's design file, whose generator must stop on a file with two
+clocks). It takes about 13 minutes (12 minutes at commit 36243ef).
+`.ci/run` installs what it needs, among it the distribution's numpy and
+scipy, with which the grid's drop analysis solves its network.
 
-`make signoff` rebuilds release 2.0 from the RTL to the GDS, checks its
-digest and runs the sign-off command on it. It then builds release 2.1 on
-that database (the patched copy and its synthesis, the mapping onto spares,
-the edit and its routing, the GDS and the picture), writes the hand-off
-views from the changed layout (`build/handoff/`, with the chip-level trial of
-the abstract and the spare cell table), proves the changed netlist equal to
-the patched RTL, checks the change's frozen exceptions, and runs the whole
-sign-off command with the change's configuration and the project's own steps
-on the changed layout: the worst-path record, the four-state reset run,
-the scan flush, the clock tree, the bus plan against its hand-written plan,
-the count of hold cells on the inputs, the Vt mix, the floorplan check (port
-registers and spare islands) on the final layout, the
-hand-off and chip-trial checks against their bad inputs, the grid's drop by
-parts (`make ir-parts`, on the sign-off run's power), the tracks under the
-grid (`make grid-share`), the `REGIONS` wrap bench and the spares' part of
-the power (`make spare-power`). The final layout's floorplan check and the
-spare power take the change's spare plan, which lists the used spares. It
-takes about 70 minutes (4,309 s in r18), most of it in the two runs of the
-sign-off command.
+`make signoff` builds the layout from the RTL to the GDS at the 1.2 GHz
+grade's period (`CLOCK_PERIOD_PS`, 833 ps in `flow/flow.mk`), writes the
+hand-off views (`build/handoff/`, with the chip-level trial of the abstract
+and the spare cell table), and runs the whole sign-off command at both
+grades. The steps that read a sign-off run (the worst-path record, the
+grid's drop by parts and the spares' part of the power) run once for each
+grade, and the steps that read only the layout once: the four-state reset
+run, the scan flush, the clock tree, the bus plan against its hand-written
+plan, the count of hold cells on the inputs, the Vt mix, the floorplan check
+(port registers and spare islands) on the placed and the final layout, the
+hand-off and chip-trial checks against their bad inputs, the tracks under
+the grid (`make grid-share`) and the `REGIONS` wrap bench. The constraints
+take the functional period from `CLOCK_PERIOD_PS` (1000 or 833 ps), which
+each grade's configuration sets.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs the design off. The synthesis, layout, simulation and
