@@ -689,10 +689,11 @@ Release 2.1 on spares
 Release 2.1 is the first metal-only change: the ``CONTROL`` register at
 ``0x0007`` with ``NEUTRAL_EN`` (reset 1), and ``ID`` version 3, built from
 the spare cells of the release 2.0 layout. Cells, places and fill stay as
-release 2.0 placed them. The change's RTL, bench, model, cases and
-interface note are patches in ``eco/`` (interface note, Registers and
-Timing at the ports, in the patched copy), and ``eco/spare_change.toml``
-lists the change's gates and flops as spare kinds.
+release 2.0 placed them. At release 2.1 the change's RTL, bench, model,
+cases and interface note were patches in ``eco/``, and
+``eco/spare_change.toml`` listed the change's gates and flops as spare
+kinds. Release 3.0 takes the patched sources as its own, so this section
+describes the layout of commit 1199e4e.
 
 Where ``NEUTRAL_EN`` is held and copied
   * ``CONTROL`` is a spare flop of island ``ctl_w``, on the clock leaf of
@@ -804,3 +805,123 @@ Layers
   change does not touch. The change therefore costs the masks of M1 to M7 and
   V1 to V6. M8 and M9 and the vias above M7, which carry only the supply,
   stay as they are.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 3.0 adds a 1.2 GHz grade of the slice. At 30 cycles a 25 ns
+crossing takes 3.75 regions in one slice, so five slices carry the 18.75
+regions that six carry at 1.0 GHz. One layout is built at 833 ps and signed
+off twice: ``signoff/bolster_pfl.toml`` at the specification's 1.0 GHz and
+``signoff/bolster_pfl_1200.toml`` with ``func`` at 0.833 ns. The outline,
+the 16 macro slots, every pin and the pin order stay frozen, and the
+function is release 2.1's, with ``ID`` at 0x50460302. The constraints are
+one set with the period as a variable (``CLOCK_PERIOD_PS``), and the
+neighbours' port budgets stay in ps.
+
+Stage budget
+  At SS a 833 ps cycle loses 30 ps of setup uncertainty and 5% of derate on
+  the data and clock paths, and a scan flop's clock-to-output and setup take
+  about 90 ps more than a plain flop's. About 600 ps (RVT) to 640 ps (LVT)
+  of logic and wire remain for each stage, 160 ps less than at 1.0 GHz. The
+  deepest stages at 1.0 GHz used up to about 680 ps of cells at placement
+  (the pair unit's squares and sum), so we expected the first misses there
+  and in the share divider's stages, with the setup repair's 45 ps margin
+  taking up the rest.
+
+Share add loop
+  Each track's accumulator adds the shares of both link columns to its sum
+  in one cycle, ``accumulator + share[0] & link[0] + share[1] & link[1]``
+  on 20 bits, once for each column group (``F + 34 + g``). The sum is the
+  next cycle's operand, so the loop cannot take a stage without halving the
+  rate. Its worst operands are both link bits set with full 16-bit shares on
+  an accumulator whose low bits are all ones, so that the carry runs from
+  bit 0 to bit 19 through the three-operand add. It must therefore close in
+  one cycle of 600 ps, behind the link bit's AND gate.
+
+Feedthrough
+  The three stages stay where they are: the first at the notch wall's pins,
+  the last at the southwest corner's pins and the middle one between. Each
+  of the two inner cycles carries about 100 um of repeated wire (about
+  85 ps), far inside 600 ps, so the crossing keeps exactly 3 cycles.
+
+Port budgets
+  After the neighbours' delays in ps, uncertainty, derate, clock-to-output
+  or setup and the window that port registers may stand from the mean
+  arrival, about 290 ps of logic and wire remain for ``trk_*`` and
+  ``ft_in``, 200 ps for ``clu_*``, 165 ps for ``cand_*`` and 115 ps for
+  ``ft_out``, each 167 ps less than at 1.0 GHz. A port register's clock
+  window in the clock check shrinks from 50 ps to 5% of 833 ps, 41 ps, which
+  the clock stage now enforces.
+
+Latency
+  No stage was added (see the trial below), so every edge of the Pipeline
+  table stands.
+
+  =====================  =============  ==============  ============
+  grade                  cycles         time            bound
+  =====================  =============  ==============  ============
+  1.0 GHz                47             47.0 ns         64 cycles
+  1.2 GHz                47             39.2 ns         64 cycles
+  =====================  =============  ==============  ============
+
+  The region interval stays 8 cycles with ``LINK_COLUMNS`` = 2 (rate 16),
+  and the feedthrough 3 cycles, at both grades.
+
+SLVT
+  Synthesis keeps SLVT barred, and the repairs may not use it, unless a
+  path group misses after placement and routing changes have been tried.
+  The project's own check holds SLVT to 25% of cells. Release 2.1 used none,
+  and its block leakage at the sign-off's corner was 2.08 mW (run r17).
+
+Power and static drop
+  Dynamic power scales with the clock. Release 2.1 drew 71.1 mW at 1.0 GHz
+  with 45.3 mW in the memories and 2.1 mW of leakage, so we expect about
+  85 mW at 1.2 GHz (the memories' typical-only views scale with their access
+  rate). The static drop grows with the current, from 1.33% to about 1.6%
+  on the worst rail, inside the project's 2%, so the supply grid stays as it
+  is.
+
+The trial
+  The first trial laid release 2.1's RTL out at 833 ps on the frozen
+  floorplan with scan flops, clock gates, OCV and uncertainty in (run r19).
+  At placement its worst setup slack at SS was -1.3 ps, in the pair units'
+  squares (``distance2``, 664 ps of cells, and all ten worst paths there), well
+  within the 5% (-42 ps) that the grade allows before routing. Routed and
+  timed on the sign-off's parasitics, one group missed and every other kept
+  at least +59.8 ps:
+
+  ==============================  ===========  =====================================  ==========================
+  path group                      slack at SS  cause                                  decision
+  ==============================  ===========  =====================================  ==========================
+  ``clu_valid`` to the cluster    -10.3 ps     the port's hold cell (82 ps) before    the hold cell drives only
+  input clock gates' enables                   the gates, whose clock arrives 110 ps  the registers that need
+                                               ahead of the mean                      it; the gates get a port
+                                                                                      buffer of their own
+  pair unit squares               +59.8 ps     logic depth                            none
+  share divider                   +60.9 ps     logic depth                            none
+  candidate assembly              +61.9 ps     logic depth                            none
+  share add loop                  +63.9 ps     logic depth (single-cycle loop)        none
+  column sum                      +92.7 ps     logic depth                            none
+  ``trk_*``, ``ft_in`` inputs     +103.1 ps,   wire from the pin                      none
+                                  +106.5 ps
+  sequencer                       +122.3 ps    macro access                           none
+  ``ft_out``, ``cand_*`` outputs  +141.4 ps,   wire to the pin                        none
+                                  +146.5 ps
+  SRAM inputs and outputs         +242.8 ps,   macro access                           none
+                                  +233.3 ps
+  ==============================  ===========  =====================================  ==========================
+
+  An extra stage on ``clu_valid`` would have moved every cluster input
+  register's clock enable by a cycle and the cluster data with it, for a
+  miss that the hold cell alone caused: the gates' hold at FF is met
+  without it, since their clock arrives early. No group asked for SLVT.
+  The grade's RTL freeze is therefore release 2.1's RTL as the sources hold
+  it, and any later RTL change needs a reason from a report, a review or a
+  failing test.
+
+Hold
+  Hold at FF must keep +5 ps on every path after routing in both modes, the
+  ``ft_in`` bits included (release 2.1: +3.4 ps). The flow's extraction reads
+  port paths about 5 ps better than the sign-off's, so the routed hold pass
+  (the ECO stage) repairs every end under 10 ps.

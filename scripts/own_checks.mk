@@ -92,7 +92,8 @@ backend-checks-fail:
 # WORST PATHS
 # The final layout with the sign-off command's own parasitics and applied constraints, timed one corner and
 # one mode a session, with each stage's wire delay apart from its cell delay, the worst hold path from each
-# input group at FF, and the port registers' clock arrival at SS and FF. This is a record for the run notes,
+# input group at FF, the port registers' clock arrival at SS and FF, and the worst setup path of each stage
+# group at SS (scripts/unit_slack.tcl). This is a record for the run notes,
 # not a check.
 PATHS_DIR := $(OWN_CHECKS_DIR)/paths
 PATHS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
@@ -128,6 +129,10 @@ worst-paths:
 	done
 	python3 scripts/worst_paths.py $(PATHS_DIR)/func_SS_setup.rpt $(PATHS_DIR)/func_FF_hold.rpt \
 	    $(PATHS_DIR)/shift_FF_hold.rpt --limit 10 | tee $(PATHS_DIR)/worst_paths.txt
+	PATHS_LIBS="$(SLOW_LIBS)" PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef PATHS_SDC=$(SIGNOFF_OUT)/timing/func/SS/effective.sdc \
+	    PATHS_THREADS=$(PATHS_THREADS) PATHS_DEF=$(FINAL_DEF) PATHS_OUT=$(PATHS_DIR)/unit_slack.txt \
+	    openroad -exit -no_splash scripts/unit_slack.tcl > $(PATHS_DIR)/unit_slack.log 2>&1
+	cat $(PATHS_DIR)/unit_slack.txt
 
 # Every setup path at SS under the grade's own goal, by the units of its start and end, for the run records.
 PATH_GROUPS_MARGIN ?= 0.015
