@@ -189,14 +189,16 @@ vt-mix-final:
 
 # THE 1.2 GHZ GRADE
 # Its design file is design.json with the clock at 0.833 ns; the bench of the sources runs at that period.
-# A design file with two clocks must stop the generator.
+# The bench's clock toggles every 416.5 ps, which a precision of 1 ps rounds to 417 ps, so that the bench's
+# reset trials, which predict edges from the time, drift by an edge every 833 cycles. The grade's bench
+# therefore runs at a precision of 100 fs. A design file with two clocks must stop the generator.
 GRADE_DESIGN := build/grade_1200/design.json
 CLEAN_DIRS += build/grade_1200
 
 grade-design: $(GRADE_DESIGN)
 
 $(GRADE_DESIGN): design.json scripts/grade_design.py
-	python3 scripts/grade_design.py --design design.json --period-ns 0.833 --out $@
+	python3 scripts/grade_design.py --design design.json --period-ns 0.833 --bench-timescale 1ns/100fs --out $@
 
 grade-source-signoff: $(GRADE_DESIGN)
 	signoff run -j $(SIGNOFF_JOBS) $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade_source

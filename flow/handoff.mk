@@ -6,7 +6,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/bad
 export HANDOFF_DIR
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc \
-    _pins.rst _pins.csv _spares.csv)
+    _func_1200.sdc _shift_1200.sdc _pins.rst _pins.csv _spares.csv)
 CLEAN_DIRS += $(HANDOFF_DIR)
 
 # The spare table gives the release that used each spare of the plan's used list.
@@ -34,9 +34,13 @@ handoff:
 	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/abstract.log
 	python3 scripts/lef_notch.py --lef $(HANDOFF_WORK)/$(DESIGN)_abstract.lef --def $(FINAL_DEF) \
 	    --out $(HANDOFF_DIR)/$(DESIGN).lef | tee $(HANDOFF_DIR)/logs/lef_notch.log
+# Each grade's constraints: the specification's 1.0 GHz as DESIGN_MODE.sdc, the 1.2 GHz grade as
+# DESIGN_MODE_1200.sdc.
 	for mode in func shift; do \
-	    HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/$$mode.sdc \
+	    CLOCK_PERIOD_PS=1000 HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/$$mode.sdc \
 	    $(PNR) flow/handoff_mode.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/mode_$$mode.log; \
+	    CLOCK_PERIOD_PS=833 HANDOFF_MODE=$${mode}_1200 HANDOFF_MODE_SDC=constraints/$$mode.sdc \
+	    $(PNR) flow/handoff_mode.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/mode_$${mode}_1200.log; \
 	done
 
 	python3 scripts/pin_order.py --def $(FINAL_DEF) --netlist $(HANDOFF_DIR)/$(DESIGN).v --interface doc/interface.rst \
