@@ -70,9 +70,9 @@ source-signoff:
 # on an island whose NAND gates are renamed as NOR gates; on a reach of 5 um, an area base that puts the
 # spares at 10% and a unit share of 99%; on a clock gate and a flop listed as used, which leaves their island
 # without a clock gate and the flop outside the chains; on a spare flop's clock taken off its tie; on a spare
-# moved beside a port register; and when
-# the spares' prefix is another, so that their flops count as flops outside the chains. The floorplan
-# itself must stop on a utilization ceiling set below the netlist's.
+# moved beside a port register; on a tie-high whose load is taken off and on one moved to the other input of
+# its NAND; and when the spares' prefix is another, so that their flops count as flops outside the chains.
+# The floorplan itself must stop on a utilization ceiling set below the netlist's.
 FLOORPLAN_CHECK_LEFS := $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
 BAD_DIR := build/own_checks/bad
 
@@ -139,6 +139,18 @@ own-checks-fail:
 	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/spare_at_port.txt
 	grep -q "^FAIL: 1 spares stand in a port register's keep-out: \['spare_l00_inv_x1_0 by assembly.cand_data\[" \
 	    $(BAD_DIR)/spare_at_port.txt
+	sed 's/ ( spare_l00_nand2_0 B )//' $(PLACE_DEF) > $(BAD_DIR)/tie_high_idle.def
+	! cmp -s $(PLACE_DEF) $(BAD_DIR)/tie_high_idle.def
+	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/tie_high_idle.def --settings flow/flow.mk \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/tie_high_idle.txt
+	grep -q "^FAIL: 1 tie-high spares drive nothing: \['spare_l00_tie_hi_0'\]" $(BAD_DIR)/tie_high_idle.txt
+	sed -e 's/( spare_l00_nand2_0 A )/( spare_l00_nand2_0 @ )/' -e 's/( spare_l00_nand2_0 B )/( spare_l00_nand2_0 A )/' \
+	    -e 's/( spare_l00_nand2_0 @ )/( spare_l00_nand2_0 B )/' $(PLACE_DEF) > $(BAD_DIR)/tie_high_other_pin.def
+	! cmp -s $(PLACE_DEF) $(BAD_DIR)/tie_high_other_pin.def
+	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/tie_high_other_pin.def --settings flow/flow.mk \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/tie_high_other_pin.txt
+	grep -q "^FAIL: 1 tie-high spares drive a pin other than their island's nand2_N/B: \['spare_l00_tie_hi_0 to spare_l00_nand2_0/A" \
+	    $(BAD_DIR)/tie_high_other_pin.txt
 	sed 's/^export SPARE_PREFIX := .*/export SPARE_PREFIX := spare_x_/' flow/flow.mk > $(BAD_DIR)/flow_other_prefix.mk
 	! cmp -s flow/flow.mk $(BAD_DIR)/flow_other_prefix.mk
 	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings $(BAD_DIR)/flow_other_prefix.mk \

@@ -24,7 +24,8 @@ source $out_dir/port_sites.tcl
 
 # SPARE CELLS
 # The islands of flow/spares.toml take free sites away from the port registers before any logic is placed,
-# FIXED and untouchable for the rest of the flow. Their inputs are tied low by their own tie cells.
+# FIXED and untouchable for the rest of the flow. Their inputs are tied low by their own tie cells, but for
+# the one input of each island that its tie-high drives.
 write_def $out_dir/port_sites.def
 puts [exec python3 $flow_dir/spare_sites.py --plan $::env(SPARE_PLAN) --outline $::env(FROZEN_OUTLINE) \
   --def $out_dir/port_sites.def --port-table $out_dir/port_registers.tsv {*}[concat {*}$lefs] --tcl $out_dir/spare_sites.tcl --report $out_dir/spares.tsv]

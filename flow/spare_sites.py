@@ -5,8 +5,9 @@ Reads the plan (kinds, counts, the lattice and the dense islands), the frozen ou
 placement stage in which only the macros, taps and port registers are placed. Each island's cells take the
 free sites nearest its target, widest first, so that an island stands as a compact group of cells; its inputs
 are then split into groups of at most tie_fanout, nearest together, and each group gets a tie cell at its
-centre. Sites held by a placed cell, a macro's keep-out or the rows of a port register's neighbourhood are
-not used. The Tcl creates every instance and tie net, places each cell FIXED and sets it and its net
+centre. The one input that the plan's tie_high names is left out of the groups and joined to the island's
+tie-high instead. Sites held by a placed cell, a macro's keep-out or the rows of a port register's neighbourhood
+are not used. The Tcl creates every instance and tie net, places each cell FIXED and sets it and its net
 untouchable, so that no later stage moves, resizes or buffers them, and puts placement blockages on the
 free sites inside each island's outline, which the finishing stage removes before fill.
 """
@@ -114,6 +115,17 @@ def main():
             raise SystemExit(f"spare sites: no LEF size for {kind['master']}")
     if plan["tie"] not in sizes:
         raise SystemExit(f"spare sites: no LEF size for {plan['tie']}")
+    tie_high = plan["tie_high"]
+    kinds = {kind["kind"]: kind for kind in plan["kinds"]}
+    for name in (tie_high["kind"], tie_high["load_kind"]):
+        if name not in kinds:
+            raise SystemExit(f"spare sites: tie_high names {name}, which is no kind of the plan")
+    if tie_high["load_pin"] not in kinds[tie_high["load_kind"]]["inputs"]:
+        raise SystemExit(f"spare sites: {tie_high['load_kind']} has no input {tie_high['load_pin']}")
+    for group in ("lattice", "dense"):
+        if kinds[tie_high["kind"]][group] > kinds[tie_high["load_kind"]][group]:
+            raise SystemExit(f"spare sites: a {group} island holds more {tie_high['kind']} than {tie_high['load_kind']}"
+                             " spares to load them")
     height = round(sizes[plan["tie"]][1] * dbu)
     grid = Rows(rows, height)
     keepouts = []
@@ -156,6 +168,18 @@ def main():
             for index in range(kind[island["set"]]):
                 cells.append({"name": f"{prefix}{island['name']}_{kind['kind']}_{index}", "kind": kind["kind"],
                               "master": kind["master"], "inputs": kind["inputs"]})
+
+        # Tie-high loads
+        highs = []
+        for index in range(kinds[tie_high["kind"]][island["set"]]):
+            high = next(c for c in cells if c["name"] == f"{prefix}{island['name']}_{tie_high['kind']}_{index}")
+            load = next(c for c in cells if c["name"] == f"{prefix}{island['name']}_{tie_high['load_kind']}_{index}")
+            load["inputs"] = [pin for pin in load["inputs"] if pin != tie_high["load_pin"]]
+            net = f"{prefix}{island['name']}_hi_{index}"
+            high["ties"] = {net}
+            load["ties"] = {net}
+            highs.append((high, load, net))
+
         placed_cells = []
         for cell in sorted(cells, key=lambda c: (-sizes[c["master"]][0], c["name"])):
             width = round(sizes[cell["master"]][0] * dbu)
@@ -199,6 +223,10 @@ def main():
             for _, _, cell, pin in tie["members"]:
                 lines.append(f"[[$block findInst {tcl_name(cell['name'])}] findITerm {pin}] connect $net")
                 cell.setdefault("ties", set()).add(tie["net"])
+        for high, load, net in highs:
+            lines.append(f"set net [odb::dbNet_create $block {tcl_name(net)}]")
+            lines.append(f"[[$block findInst {tcl_name(high['name'])}] findITerm {tie_high['output']}] connect $net")
+            lines.append(f"[[$block findInst {tcl_name(load['name'])}] findITerm {tie_high['load_pin']}] connect $net")
         # The free sites inside the island's outline are blocked for other cells until fill, so that no
         # leaf buffer or repair cell is legalized into a gap between its cells.
         x0 = min(cell["x"] for cell in placed_cells + ties)

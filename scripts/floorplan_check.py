@@ -614,8 +614,9 @@ PORT_KEEP_Y_UM = 1.1
 
 
 def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, check, port_registers=()):
-    """Spare islands: every kind in every island, tied inputs, open outputs, FIXED and of their kind's master,
-    every logic cell within reach of an island, and the spares' area share within its bounds."""
+    """Spare islands: every kind in every island, tied inputs, open outputs, each tie-high on its one load,
+    FIXED and of their kind's master, every logic cell within reach of an island, and the spares' area share
+    within its bounds."""
     with open(plan_file, "rb") as text:
         plan = tomllib.load(text)
     dbu = design["dbu"]
@@ -659,31 +660,59 @@ def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, ch
     if not check.expect(islands, f"no spare cell ({prefix}*) in the layout"):
         return
 
-    # Inputs tied to the island's own tie cells, outputs open.
+    # Inputs tied to the island's own tie cells, outputs open, and each tie-high on the one input that the
+    # plan names: tie_hi_N drives load_pin of the load kind's spare N of its island and nothing else.
+    tie_high = plan["tie_high"]
+    load_label = f"{tie_high['load_kind']}_N/{tie_high['load_pin']}"
     ties = {}
+    highs = {}
     terminals = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             if instance.startswith(prefix):
                 terminals.setdefault(instance, {})[pin] = net
+                match = name_pattern.match(instance)
                 if pin == "L":
                     ties[net] = instance
+                elif pin == tie_high["output"] and match and match.group(2) == tie_high["kind"]:
+                    highs[net] = instance
     untied = []
     driving = []
+    idle = []
+    astray = []
+    loaded = 0
     for name in (n for entry in islands.values() for n in entry["names"]):
-        kind = name_pattern.match(name).group(2)
+        island, kind, number = name_pattern.match(name).groups()
         pins = terminals.get(name, {})
         if kind == "tie":
             check.expect("L" in pins, f"tie cell {name} drives no net")
             continue
-        island = name_pattern.match(name).group(1)
+        if kind == tie_high["kind"]:
+            net = pins.get(tie_high["output"])
+            load = (f"{prefix}{island}_{tie_high['load_kind']}_{number}", tie_high["load_pin"])
+            others = [terminal for terminal in design["nets"].get(net, []) if terminal != (name, tie_high["output"])]
+            if not others:
+                idle.append(name)
+            elif others != [load]:
+                astray.append(f"{name} to {', '.join('/'.join(terminal) for terminal in others[:3])}")
+            else:
+                loaded += 1
+            driving += [f"{name}/{pin}" for pin in pins if pin != tie_high["output"]]
+            continue
         for pin in kinds[kind]["inputs"]:
-            tie = ties.get(pins.get(pin))
+            net = pins.get(pin)
+            if (kind, pin) == (tie_high["load_kind"], tie_high["load_pin"]) and \
+                    highs.get(net) == f"{prefix}{island}_{tie_high['kind']}_{number}":
+                continue
+            tie = ties.get(net)
             if not tie or name_pattern.match(tie).group(1) != island:
                 untied.append(f"{name}/{pin}")
         driving += [f"{name}/{pin}" for pin in pins if pin not in kinds[kind]["inputs"]]
     check.expect(not untied, f"{len(untied)} spare inputs are not tied by their island's tie cell: {untied[:3]}")
     check.expect(not driving, f"{len(driving)} spare outputs are connected: {driving[:3]}")
+    check.expect(not idle, f"{len(idle)} tie-high spares drive nothing: {idle[:3]}")
+    check.expect(not astray, f"{len(astray)} tie-high spares drive a pin other than their island's {load_label}: "
+                 f"{astray[:3]}")
     fanout = {}
     for net, pins in design["nets"].items():
         if net in ties:
@@ -815,6 +844,8 @@ def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, ch
     print(f"             farthest of {logic} logic cells from a full island: {worst[0]:.1f} um of {reach:g} "
           f"({worst[1]}, island {worst[2]})" + (f"; {outside_core} cells outside the core or on a macro not measured"
                                                   if outside_core else ""))
+    print(f"             tie-high spares: {loaded} drive their island's {load_label} alone, {len(idle)} drive nothing, "
+          f"{len(astray)} drive another pin")
     for line in unit_lines:
         print(line)
     if clock_buffers:
