@@ -26,7 +26,7 @@ file                           content
 ``bolster_pfl_func.sdc``       constraints of mode ``func``
 ``bolster_pfl_shift.sdc``      constraints of mode ``shift``
 ``bolster_pfl_pins.rst``       pin order along each edge with the neighbour of each pin, also as CSV
-``bolster_pfl_spares.csv``     every spare cell: kind, cell, island, place, orientation and tie cells
+``bolster_pfl_spares.csv``     every spare cell: kind, cell, island, place, orientation, tie cells and tie-high loads
 ``chip_trial/``                the chip-level placement and routing trial of the abstract
 =============================  ===================================================
 
@@ -191,10 +191,11 @@ C9. Spare cells
   place, orientation, the tie cell on its inputs and the island's nearest
   tie cells; every name starts with ``spare_``, and the final netlist and
   the GDS hold them as ordinary instances. Every spare input is tied low by
-  a ``TIELOx1`` of its island (tie nets ``spare_ISLAND_lo_N``), every output
-  is open, and the clocks of the spare flops and clock gates are tied low
-  too, so the spares take no clock power and stand outside the clock tree
-  and the scan chains. A chip-level change that uses spares takes each one
+  a ``TIELOx1`` of its island (tie nets ``spare_ISLAND_lo_N``) but one, input
+  B of the island's first NAND2, which the island's ``TIEHIx1`` drives (net
+  ``spare_ISLAND_hi_N``). Every output is open, and the clocks of the spare
+  flops and clock gates are tied low too, so the spares take no clock power
+  and stand outside the clock tree and the scan chains. A chip-level change that uses spares takes each one
   off its tie net, joins its inputs and output to the logic in metal, and
   leaves the rest of the base layers as they are:
 
@@ -207,14 +208,23 @@ C9. Spare cells
     it splits and ``scan_en`` on its test pin;
   * a 2:1 select comes from an ``AO22x1`` with a spare inverter on the
     select, and a hold fix from the ``HB4xp67``; the island's ``TIEHIx1``
-    gives a constant 1, but a block comparison that freezes the netlist's
-    cells counts it as added once it drives a pin (release 2.1 below);
+    gives a constant 1 on its ``spare_ISLAND_hi_N`` net;
   * the change lists the spares it uses under ``used`` in
     ``flow/spares.toml``, so the block's floorplan check holds them to the
     rules of logic and reports the spares still free.
 
   Every logic cell lies within 24.0 um (Manhattan) of an island that
   holds every kind, against a bound of 30 um (run r15).
+
+  The tie-high's load keeps it in the netlist, so a block comparison that
+  freezes the netlist's cells does not count it as added when a change
+  joins a pin to its net. The spare table gives the load on the rows of
+  the tie-high and of the NAND2 that it drives, in the columns
+  ``tie_high_input`` (``spare_ISLAND_nand2_0/B``) and ``tie_high_net``. A
+  NAND2 with its B on the tie-high is an inverter of A. A change should
+  leave that B in place and take another NAND2 where it needs two inputs,
+  since a tie-high left with no load drops out of the netlist and fails the
+  block's floorplan check.
 
   Release 2.1 is the first revision made this way, on the release 2.0
   base layers (design plan, section Release 2.1 on spares). It uses 19
@@ -227,10 +237,10 @@ C9. Spare cells
   M8, M9 and the vias above M7 are unchanged (run r17). A chip that takes release 2.1
   takes the new GDS, netlist, parasitics and timing views together, since
   the read data of ``ctl_rdata[0]`` and ``[8]`` and the neutral test pass
-  through spares. The pin table is that of release 2.0. A tie-high spare
-  has no pin on a net until a change uses it, so a netlist comparison
-  counts it as an added cell; release 2.1 takes its constants from the
-  logic instead.
+  through spares. The pin table is that of release 2.0. The tie-high
+  spares of release 2.0 have no load, so a netlist comparison counts a used
+  one as an added cell, and release 2.1 takes its constants from the logic
+  instead.
 
 Outline and pins
 ----------------

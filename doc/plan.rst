@@ -559,6 +559,22 @@ Kinds
   final netlist with constant inputs and open outputs), and the sign-off
   configuration needs no entry for them.
 
+  Every island's tie-high drives exactly one spare input, input B of the
+  island's first NAND2 (``tie_hi_N`` drives ``nand2_N``, net
+  ``spare_ISLAND_hi_N``), as the ``tie_high`` entry of the plan names it. A
+  cell with no pin on a net is not in the netlist, so a change that took its
+  constant 1 from an unloaded tie-high was counted as adding a cell by the
+  sign-off's frozen netlist comparison (DR-41). We chose input B of the
+  NAND because its A stays tied low. The output then stays 1 as before, the
+  pull-down stack stays open and no input switches. The NAND is not lost to
+  a change either, since with B left on the tie-high it is an inverter of A.
+
+  A change that needs a constant 1 joins its pin to the island's
+  ``spare_ISLAND_hi_N`` net. A change that needs a two-input NAND takes the
+  island's other NAND2 spares first. If it takes ``nand2_N`` off the
+  tie-high, the tie-high drives nothing and drops out of the netlist, and
+  the floorplan check fails on it.
+
   The spare flop's clock is tied low like its other inputs. It then takes no
   clock power and stays out of the clock tree, whose builder would otherwise
   treat it as a sink and place leaf buffers for it. A change that uses it
@@ -617,7 +633,7 @@ Where the islands stand
   cells; the finishing stage removes those blockages before it fills the
   rows. Every script finds them by the prefix
   ``spare_`` (instances ``spare_ISLAND_KIND_N``, tie nets
-  ``spare_ISLAND_lo_N``).
+  ``spare_ISLAND_lo_N`` and ``spare_ISLAND_hi_N``).
 
 Bounds
   * Every logic cell within 30 um (Manhattan, cell centre to island centre)
@@ -635,7 +651,8 @@ Bounds
   layout) reports the distance, the kinds of each island and the area share,
   and fails outside these bounds, on an island that lacks a kind, on a
   spare that is not FIXED, not of its kind's cell, not tied by its island's
-  tie cells or has a connected output, on a tie cell with more than 16
+  tie cells or has a connected output, on a tie-high that drives nothing or
+  drives any pin but its own ``nand2_N`` B, on a tie cell with more than 16
   inputs, on a spare inside a port register's keep-out, and on a clock
   buffer inside an island's outline.
 
@@ -665,9 +682,9 @@ What the spares cannot do
   * The ID register's version is a constant folded into the read
     multiplexer by synthesis. A metal-only release sets a version bit by
     ORing the read case of ``0x0000`` into that bit's read data, as release
-    2.1 does. The tie-high cell of an island has no pin on a net until a
-    change uses it, and a netlist comparison then counts it as added, so it
-    cannot serve a frozen change as it stands (design review DR-41).
+    2.1 does. The island's tie-high net can also give such a change its
+    constant 1. In the release 2.0 layout the tie-highs had no load, so
+    release 2.1 could not use them (design review DR-41).
   * A spare adds a gate and up to 60 um of route to a path. At SS that is
     about 40 ps, so a change fits on paths with that much setup slack; the
     worst-path record of the release gives the slack by unit.
