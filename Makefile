@@ -71,8 +71,9 @@ source-signoff:
 # spares at 10% and a unit share of 99%; on a clock gate and a flop listed as used, which leaves their island
 # without a clock gate and the flop outside the chains; on a spare flop's clock taken off its tie; on a spare
 # moved beside a port register; on a tie-high whose load is taken off and on one moved to the other input of
-# its NAND; and when the spares' prefix is another, so that their flops count as flops outside the chains.
-# The floorplan itself must stop on a utilization ceiling set below the netlist's.
+# its NAND; when the spares' prefix is another, so that their flops count as flops outside the chains; and
+# on a synchronizer's second stage moved 30 um from its first. The floorplan itself must stop on a
+# utilization ceiling set below the netlist's.
 FLOORPLAN_CHECK_LEFS := $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
 BAD_DIR := build/own_checks/bad
 
@@ -156,6 +157,12 @@ own-checks-fail:
 	! python3 scripts/floorplan_check.py --def $(PLACE_DEF) --settings $(BAD_DIR)/flow_other_prefix.mk \
 	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/other_prefix.txt
 	grep -q '^FAIL: [0-9]* scan flops that are no spares are on no chain' $(BAD_DIR)/other_prefix.txt
+	awk '$$2 == "control_port.request_sync.q$$_DFF_P_" { for (i = 1; i < NF; i++) if ($$i == "PLACED") $$(i + 2) += 30000; \
+	    $$0 = "    " $$0 } { print }' $(PLACE_DEF) > $(BAD_DIR)/synchronizer_apart.def
+	! cmp -s $(PLACE_DEF) $(BAD_DIR)/synchronizer_apart.def
+	! python3 scripts/floorplan_check.py --def $(BAD_DIR)/synchronizer_apart.def --settings flow/flow.mk \
+	    $(FLOORPLAN_CHECK_LEFS) > $(BAD_DIR)/synchronizer_apart.txt
+	grep -q '^FAIL: synchronizer control_port.request_sync: stages .* um apart, more than 5$$' $(BAD_DIR)/synchronizer_apart.txt
 	! $(MAKE) floorplan FLOORPLAN_DIR=$(BAD_DIR)/ceiling UTILIZATION_CEILING=40 > $(BAD_DIR)/ceiling.txt 2>&1
 	grep -q 'floorplan: utilization .* is above the ceiling of 40%' $(BAD_DIR)/ceiling.txt
 	$(MAKE) equivalence-copies-fail

@@ -527,9 +527,13 @@ The rows below are its findings.
      - Release 2.1 takes the version bit from the read case of ``0x0000``,
        and the section and the integration notes (C9) say why the tie-high
        cell is left. The next base layout should give each tie-high cell a
-       load among the spares, so that it is on a net from the start.
+       load among the spares, so that it is on a net from the start. From
+       release 3.0 each island's tie-high drives input B of its first NAND2
+       spare (plan, Spare cells).
      - sign-off ``frozen`` (``cells_added`` 1 with the tie-high cell in the
-       first trial, 0 in run r17)
+       first trial, 0 in run r17); from release 3.0 the floorplan check,
+       which fails a tie-high that drives nothing or another pin (two bad
+       cases in ``make own-checks-fail``)
    * - DR-42
      - low
      - Each spare flop inverts its chain once, so chains 0, 2 and 5 change
@@ -537,3 +541,141 @@ The rows below are its findings.
      - The scan flush takes every chain's length and polarity from the
        changed netlist and its chain record, and the run record gives them.
      - scan flush of the changed netlist (run r17)
+
+Speed grade 1.2 GHz
+-------------------
+
+The plan's section Speed grade 1.2 GHz was reviewed apart from its design,
+from the requirements and the plan alone, by working concrete cases through
+it: the share add loop at SS with its worst operands, a new stage on a
+broadcast and the cycle that pays for it, a region at the deciding edge,
+a reset in mid-traffic, scan shift hold at FF, the feedthrough's three
+cycles at 0.833 ns and the static drop at 1.2 GHz. The stage budget, the
+broadcasts' wire, the deciding edges (fixed in cycles), the reset's four
+edges to every group, the control port's one-period bounds, the
+feedthrough's hops, the power arithmetic and the latency held. The rows
+below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-43
+     - medium
+     - The section left ``ft_in`` hold to the routed hold pass, but every
+       input bit's nets are kept from later repairs once its pin cell is
+       chosen. Chosen for 8 ps on the placement estimate, which reads 4 to
+       5 ps better than the sign-off, a bit ends near +3 ps as in release
+       2.1 (+3.4 ps); the layout of run r20 gave +4.8 ps at FF on
+       ``ft_in[64]``.
+     - The pin cell is chosen for 12 ps, and each bit is timed again with
+       its cell after the clock gates' loads are split off. The plan's Hold
+       paragraph says so.
+     - sign-off hold at FF in ``func`` and ``shift``, and the worst-path
+       record's hold from each input group (run r21 and the release runs)
+   * - DR-44
+     - medium
+     - The five-slice figure counted slots as regions. With whole regions
+       kept inside a 25 ns crossing a slice takes 3 regions a crossing at
+       either grade, so five slices carry 15 regions, not 18.75, and six
+       carry 18 at 1.0 GHz.
+     - The plan and the integration notes give 18.75 as the slots that five
+       slices offer, and state that the regionizer must fill every slot,
+       with slots running on across the crossings' edges, for five slices to
+       replace six.
+     - bench ``workload`` at 0.833 ns (one region every 8 cycles over
+       consecutive slots, rate 16)
+   * - DR-45
+     - medium
+     - The section gave no cost for a stage had one been needed. A stage
+       between the cluster broadcast and the accumulators moves the
+       assembly reads onto the write of the slot six slots later in the
+       same single-port bank, and moves the squared radius, resolution and
+       ``NEUTRAL_EN`` copies against the groups that they serve (group 7
+       compared with the next region's radius).
+     - The section states the fallback: reads moved by a bank turn of 16
+       cycles (latency 63, about 2,200 more flops) and the copies retimed,
+       which moves the interface note's deciding edges. No stage was added.
+     - bench ``workload`` and ``config_race`` at both grades, and the
+       wrappers' assertion on a read and a write in one cycle
+   * - DR-46
+     - medium
+     - The synchronizers' first stages lose 167 ps of resolution time at
+       833 ps, and no MTBF figure stood at either grade. The second stage's
+       setup slack at SS, which is the time left to resolve, is +625.1 ps
+       for the request and +633.2 ps for the reset at 833 ps (run r21),
+       about +792 ps at 1.0 GHz. The kit gives no resolution constant:
+       with 20 ps of window, a request toggling at 10 MHz and a constant of
+       15 ps, the request's MTBF is about 10^5 years at 1.2 GHz (10^10 at
+       1.0 GHz), but at 20 ps it is about 5 years (2.5 x 10^4 at 1.0 GHz).
+     - The figures and their assumptions are in the integration notes. The
+       placer had put the second stages 33.5 um (request) and 18.5 um
+       (reset) from the first; each synchronizer's cells now move to its
+       first stage before legalization, and the floorplan check holds the
+       stages within 5 um (0.4 and 0.3 um in run r22). A third stage would
+       move the performed access from ``s + 2`` to ``s + 3``, an interface
+       change, so it is left to a release that has the flops' metastability
+       data.
+     - worst-path record (groups request and reset synchronizer), the
+       floorplan check with its bad case (a second stage moved 30 um); the
+       MTBF stays open until the kit's flops are characterized for it
+   * - DR-47
+     - medium
+     - At 1.2 GHz the memory path's part of the drop at the worst cluster
+       memory grows from 9.3 mV to about 11.2 mV, over the Power grid
+       section's share of about 10 mV, which leaves 2.8 mV of the 4 mV kept
+       for what the typical-only views miss. The estimate also scaled
+       release 2.1's layout, not the 833 ps one.
+     - Power and drop were measured on the 833 ps layout at 1.2 GHz: 86.5 mW
+       and 1.59% (11.1 mV) on the worst rail in run r20, inside the
+       project's 2%. The smaller reserve for the memories' views is
+       accepted and stated in the section, since the grid is frozen with
+       the outline and no view gives a better figure.
+     - sign-off ``power`` and ``ir`` at 1.2 GHz, ``make ir-parts`` on that
+       run (release runs)
+   * - DR-48
+     - medium
+     - The RTL freeze rested on one layout that still missed (-10.3 ps),
+       whose fix had not been laid out, with no FF hold, shift mode,
+       1.0 GHz run or drop reported, and with the deepest groups at the
+       slack that the repair's margin leaves, so one layout said little
+       about the spread.
+     - The fix was laid out twice (runs r20 and r21: +59.7 and +53.6 ps at
+       SS, hold at FF +4.8 and +10.1 ps), r20 ran the whole sign-off at
+       1.2 GHz, and the release runs sign off both grades.
+     - runs r20 and r21 and the release runs
+   * - DR-49
+     - low
+     - The share add loop's worst operands as written (low bits all ones
+       and full shares) give short carries, and the text left out the
+       first-group clear on the loop and claimed that no stage could be
+       taken without halving the rate.
+     - The section names a long-carry case (0x70001 plus 0xFFFF), the
+       clear, and a carry-save accumulator as the fallback that keeps rate
+       and latency.
+     - static timing of the loop at SS (worst-path record, group share add
+       loop), which holds for every operand
+   * - DR-50
+     - low
+     - The SLVT rule set no order against the hold pass and no bound on
+       leakage. A swap gaining 25 ps at SS costs about 11 ps of hold at FF
+       on every path that the cell starts, in both modes, which would take a
+       +11 ps scan hop to about 0 if it came after the hold pass.
+     - Swaps would come before the routed hold pass, with both modes timed
+       again, and be bounded by leakage as well as by 25% of cells. None
+       was needed.
+     - the Vt mix check on the final netlist (0% SLVT), hold at FF in both
+       modes, leakage in the sign-off's power figures
+   * - DR-51
+     - low
+     - The SRAM path groups, the sequencer, 85 mW and 1.6% rest on the
+       memories' typical-only views and were not marked as estimates. With
+       SS delays 1.5 times the typical, the paths out of the memories lose
+       about 75 ps.
+     - The section marks them as estimates and gives the sensitivity.
+     - none until SS views of the memories exist

@@ -826,9 +826,14 @@ Layers
 Speed grade 1.2 GHz
 -------------------
 
-Release 3.0 adds a 1.2 GHz grade of the slice. At 30 cycles a 25 ns
-crossing takes 3.75 regions in one slice, so five slices carry the 18.75
-regions that six carry at 1.0 GHz. One layout is built at 833 ps and signed
+Release 3.0 adds a 1.2 GHz grade of the slice. A 25 ns crossing then lasts
+30 cycles, 3.75 of the 8-cycle slots, against 3.125 at 1.0 GHz, so five
+slices offer the 18.75 slots a crossing that six offer at 1.0 GHz. They
+carry that many regions only if the regionizer fills every slot, with slots
+running on across the crossings' edges. With whole regions kept inside a
+crossing a slice takes 3 regions a crossing at either grade, and five slices
+carry 15, against 18 for six at 1.0 GHz (integration notes, Speed grades).
+One layout is built at 833 ps and signed
 off twice: ``signoff/bolster_pfl.toml`` at the specification's 1.0 GHz and
 ``signoff/bolster_pfl_1200.toml`` with ``func`` at 0.833 ns. The outline,
 the 16 macro slots, every pin and the pin order stay frozen, and the
@@ -848,13 +853,17 @@ Stage budget
 
 Share add loop
   Each track's accumulator adds the shares of both link columns to its sum
-  in one cycle, ``accumulator + share[0] & link[0] + share[1] & link[1]``
-  on 20 bits, once for each column group (``F + 34 + g``). The sum is the
-  next cycle's operand, so the loop cannot take a stage without halving the
-  rate. Its worst operands are both link bits set with full 16-bit shares on
-  an accumulator whose low bits are all ones, so that the carry runs from
-  bit 0 to bit 19 through the three-operand add. It must therefore close in
-  one cycle of 600 ps, behind the link bit's AND gate.
+  in one cycle, once for each column group (``F + 34 + g``): the sum, or 0
+  in the region's first group, plus ``share[0] & link[0]`` plus
+  ``share[1] & link[1]``, on 20 bits. The link AND gates sit on the share
+  inputs, and the first-group clear on the loop itself. The sum is the next
+  cycle's operand, so the loop as written must close in one cycle of
+  600 ps. A long carry needs operands such as an accumulator of 0x70001
+  (reachable after eight groups) and one share of 0xFFFF, for which the
+  carry runs from bit 1 into bit 19, and static timing covers every such
+  operand. Were it to miss, a carry-save accumulator (about 320 more flops)
+  with the final add in the result hold's cycle would keep the rate and the
+  latency.
 
 Feedthrough
   The three stages stay where they are: the first at the notch wall's pins,
@@ -888,8 +897,12 @@ Latency
 SLVT
   Synthesis keeps SLVT barred, and the repairs may not use it, unless a
   path group misses after placement and routing changes have been tried.
-  The project's own check holds SLVT to 25% of cells. Release 2.1 used none,
-  and its block leakage at the sign-off's corner was 2.08 mW (run r17).
+  A swap to SLVT gains setup at SS and costs hold at FF on every path that
+  the cell starts, in both modes, so swaps would come before the routed hold
+  pass, with both modes timed again after them, and would be bounded by
+  leakage as well as by the project's own check of 25% of cells. Release
+  2.1 used none, and its block leakage at the sign-off's corner was 2.08 mW
+  (run r17).
 
 Power and static drop
   Dynamic power scales with the clock. Release 2.1 drew 71.1 mW at 1.0 GHz
@@ -897,7 +910,12 @@ Power and static drop
   85 mW at 1.2 GHz (the memories' typical-only views scale with their access
   rate). The static drop grows with the current, from 1.33% to about 1.6%
   on the worst rail, inside the project's 2%, so the supply grid stays as it
-  is.
+  is. At the worst cluster memory the memory path's part grows from 9.3 mV
+  to about 11.2 mV, over the Power grid section's share of about 10 mV, so
+  the 4 mV kept there for what the typical-only views miss falls to about
+  2.8 mV. Every figure that rests on the memories' typical-only views is an
+  estimate: with SS delays about 1.5 times the typical, the paths out of
+  the memories would lose about 75 ps of their +233 ps.
 
 The trial
   The first trial laid release 2.1's RTL out at 833 ps on the frozen
@@ -933,12 +951,40 @@ The trial
   register's clock enable by a cycle and the cluster data with it, for a
   miss that the hold cell alone caused: the gates' hold at FF is met
   without it, since their clock arrives early. No group asked for SLVT.
+
+  A stage anywhere from the cluster broadcast (``F + 19``) to the
+  accumulators would not be a plain insertion. It moves the assembly reads
+  to ``F + 44`` to ``F + 51``, onto the write of the slot six slots later in
+  the same single-port bank, and it moves every per-region copy (the squared
+  radius at ``F + 21``, the resolution and ``NEUTRAL_EN`` copies) against the
+  groups that they serve. Such a stage would need the reads moved by a whole
+  bank turn of 16 cycles (latency 63 of the 64 allowed, about 2,200 more
+  flops) and the copies retimed, which moves the deciding edges that the
+  interface note states.
+
+  Two layouts after the trial (runs r20 and r21, the second with the spare
+  plan's tie-high loads and the port hold margin below) gave +59.7 and
+  +53.6 ps of setup at SS on the sign-off's parasitics, so the spread of
+  placement and routing stays well inside the goal of +15 ps.
   The grade's RTL freeze is therefore release 2.1's RTL as the sources hold
   it, and any later RTL change needs a reason from a report, a review or a
   failing test.
 
+Synchronizers
+  The request and reset synchronizers' first stages have 167 ps less to
+  resolve at 833 ps. Each synchronizer's cells are placed together at its
+  first stage, and the floorplan check holds its two stages within 5 um,
+  so that the first stage keeps the cycle but the second's setup: +625 ps
+  at SS at 833 ps. The kit gives no resolution constant, so the MTBF is an
+  estimate (design review DR-46, integration notes).
+
 Hold
   Hold at FF must keep +5 ps on every path after routing in both modes, the
-  ``ft_in`` bits included (release 2.1: +3.4 ps). The flow's extraction reads
-  port paths about 5 ps better than the sign-off's, so the routed hold pass
-  (the ECO stage) repairs every end under 10 ps.
+  ``ft_in`` bits included (release 2.1: +3.4 ps). The delay cell at an input
+  pin is chosen at the clock tree stage, and later repairs leave its nets
+  alone, so the routed hold pass cannot raise those bits. The sign-off's
+  extraction read them 4 to 5 ps worse than the placement estimate that
+  picks the cell, so the cell is now chosen for 12 ps (5 ps plus that
+  difference plus 2 ps), and each bit is timed again with its cell after the
+  load split for the clock gates. The routed hold pass (the ECO stage)
+  repairs every other end under 10 ps.

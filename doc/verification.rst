@@ -134,11 +134,10 @@ figures.
 Neutral enable
 --------------
 
-Release 2.1 is a metal-only change whose model, bench and cases are patches
-in ``eco/`` (``eco/tests.patch``), applied to a copy of the sources with the
-change's RTL and interface note. ``make rel21-source`` builds the copy and
-regenerates its cases, and CI runs the copy's bench with the sign-off
-command (``make rel21-source-signoff``) beside the main line's. The model
+Release 2.1 was a metal-only change whose model, bench and cases were
+patches in ``eco/``, applied to a copy of the sources. From release 3.0 they
+are the sources' own model, bench and cases, and CI runs them on the main
+line. The model
 gives ``CONTROL`` (reset 1, bit 0 kept), takes ``NEUTRAL_EN`` for each
 region at ``F + 25`` with ``RESOLUTION``, drops every neutral candidate of a
 region taken at 0, and reads ``ID`` as 0x50460302. Its unit tests cover
@@ -190,6 +189,30 @@ changed layout was proved equal to the patched RTL by the sign-off's
 ``equiv`` and ``rtl`` checks and by the project's own equivalence job, whose
 copy of the netlist names the three spare flops as the registers that they
 hold (run r17).
+
+Speed grade 1.2 GHz
+-------------------
+
+The bench runs at both grades against the same model. The 1.0 GHz sign-off
+runs it at ``+period_ns=1.0`` and the 1.2 GHz sign-off at
+``+period_ns=0.833``, from a design file that only the clock's period and
+the bench's time precision set apart (``make grade-design``). At the bench's
+own precision of 1 ps the half period of 416.5 ps becomes 417 ps, so the
+clock ran at 0.834 ns, and the ``control`` run's reset trials, which
+predict the request's edge from the time, were 7 to 9 edges off by edge
+6,478 (12 errors). The grade's bench therefore runs at a precision of
+100 fs, and the sign-off's probe then reads the clock at 0.833 ns. Every run
+passes at both grades with one region every 8 cycles at ``LINK_COLUMNS`` = 2
+(rate 16), a latency of 47 cycles and a feedthrough of exactly 3 cycles. CI
+runs the grade's bench with the sign-off command (``make
+grade-source-signoff``).
+
+Coverage and mutants are judged at 1.0 GHz, where the RTL's behaviour in
+cycles is the same. The default draw of the mutant check holds no mutant of
+the ``NEUTRAL_EN`` logic (the ``CONTROL`` register, its read, the two
+per-region copies and the gate on the neutral test's pass bit), so we ran
+the mutant check alone with seeds 1 to 14 on the release 3.0 sources. Their
+outcomes, and every survivor among them, are in the release's run record.
 
 Coverage and mutants
 --------------------

@@ -47,9 +47,10 @@ export HOLD_MARGIN := 12  # ps
 # closes what took two or three buffers.
 export HOLD_DELAY_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 # The cells that an input bit's one hold cell is chosen from, by delay, and the margin that it aims for.
-# The ports' paths have no skew inside the block to cover, so their margin is the smaller.
+# The sign-off's extraction reads these paths about 4 ps worse than the placement estimate that picks the
+# cell (ft_in at FF, 1.2 GHz trials), so the margin keeps 12 ps there for 5 ps at sign-off after routing.
 export PORT_HOLD_CELLS := BUFx2_ASAP7_75t_R $(HOLD_DELAY_CELLS)
-export PORT_HOLD_MARGIN := 8  # ps
+export PORT_HOLD_MARGIN := 12  # ps
 export PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 # SCAN SHIFT

@@ -59,6 +59,13 @@ export PORT_SITE_PADDING := 4
 export PORT_GATE_FANOUT := 24  # registers on one copy of a port register's clock gate
 export PORT_GATE_CELL := ICGx4_ASAP7_75t_L
 
+# SYNCHRONIZERS
+# The cells of each synchronizer (its stages and their output inverters) stand together, so that the
+# first stage has the whole cycle but the second's setup to resolve. The floorplan check holds the stages
+# within the reach of each other.
+export SYNCHRONIZERS := control_port.request_sync reset_tree.synchronizer
+export SYNCHRONIZER_REACH := 5  # um, centre to centre
+
 # SPARE CELLS
 export SPARE_PLAN := flow/spares.toml
 # The spares' name prefix, as in the plan

@@ -45,6 +45,25 @@ set started [clock seconds]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 set second_seconds [expr {[clock seconds] - $started}]
 
+# SYNCHRONIZERS
+# Each synchronizer's cells move to its first stage, where the global placer put it near its source.
+# Legalization at the clock tree stage then gives them the free sites around it.
+set block [ord::get_db_block]
+foreach synchronizer $::env(SYNCHRONIZERS) {
+  set cells [lmap inst [$block getInsts] {
+    if {[string match "$synchronizer.*" [$inst getName]]} { set inst } else continue
+  }]
+  set first [lsearch -inline -glob [lmap inst $cells { $inst getName }] "$synchronizer.meta*"]
+  if {$first eq ""} {
+    error "place: synchronizer $synchronizer has no first stage"
+  }
+  lassign [[$block findInst $first] getLocation] x y
+  foreach inst $cells {
+    $inst setLocation $x $y
+  }
+  puts "place: [llength $cells] cells of $synchronizer moved to its first stage"
+}
+
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
 set report [open $out_dir/timing.rpt w]

@@ -864,6 +864,26 @@ def check_spares(design, settings, sizes, spacers, frozen, plan_file, report, ch
                                      + [str(entry["kinds"].get(kind, 0)) for kind in list(kinds) + ["tie"]]) + "\n")
 
 
+def check_synchronizers(design, settings, sizes, check):
+    """The stages of each synchronizer stand within SYNCHRONIZER_REACH of each other."""
+    dbu = design["dbu"]
+    reach = float(settings["SYNCHRONIZER_REACH"])
+    for synchronizer in settings["SYNCHRONIZERS"].split():
+        stages = {}
+        for name, component in design["components"].items():
+            for stage in ("meta", "q"):
+                if name.startswith(f"{synchronizer}.{stage}") and component["x"] is not None:
+                    width, height = sizes[component["master"]]
+                    stages[stage] = (component["x"] / dbu + width / 2, component["y"] / dbu + height / 2)
+        if len(stages) != 2:
+            check.expect(False, f"synchronizer {synchronizer} has stages {sorted(stages)}, not meta and q")
+            continue
+        (x0, y0), (x1, y1) = stages["meta"], stages["q"]
+        distance = abs(x0 - x1) + abs(y0 - y1)
+        check.expect(distance <= reach, f"synchronizer {synchronizer}: stages {distance:.1f} um apart, more than {reach:g}")
+        print(f"synchronizer {synchronizer}: stages {distance:.1f} um apart")
+
+
 def check_layers(settings, check):
     top = SIGNAL_LAYERS[-1]
     for variable in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER"):
@@ -906,6 +926,7 @@ def main():
                                               check)
         check_spares(design, settings, sizes, read_lef_spacers(args.lef), frozen, args.spares or settings["SPARE_PLAN"],
                      args.spare_report, check, port_registers)
+        check_synchronizers(design, settings, sizes, check)
         check_layers(settings, check)
     except (OSError, KeyError, ValueError, AttributeError, tomllib.TOMLDecodeError) as error:
         check.failures.append(f"could not check: {error!r}")

@@ -46,5 +46,10 @@ worst $out "ft_in inputs" -from [get_ports ft_in*]
 worst $out "cand_* outputs" -to [get_ports cand_*]
 worst $out "ft_out outputs" -to [get_ports ft_out*]
 worst $out "control port" -to [get_pins -hierarchical control_port.*/D]
+# The second stage of each synchronizer: its slack is the time that the first stage has to resolve.
+worst $out "request synchronizer" -from [get_pins -hierarchical control_port.request_sync.meta*/CLK] \
+  -to [get_pins -hierarchical control_port.request_sync.q*/D]
+worst $out "reset synchronizer" -from [get_pins -hierarchical reset_tree.synchronizer.meta*/CLK] \
+  -to [get_pins -hierarchical reset_tree.synchronizer.q*/D]
 worst $out "whole design"
 close $out
