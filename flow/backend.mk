@@ -55,6 +55,20 @@ export PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 # SCAN SHIFT
 export SHIFT_SDC := constraints/shift.sdc
+# The kit's clock gates pass no edge in the timer while their test enable is held at 1, which leaves every
+# gated register unclocked in mode shift, so that the flow's shift sessions saw no hold end behind a gate.
+# They read run-time copies of the sequential views without that condition.
+SHIFT_LIB_DIR := build/shift_lib
+shift_view = $(if $(findstring _SEQ_,$(1)),$(SHIFT_LIB_DIR)/$(notdir $(1)),$(1))
+SHIFT_VIEWS = SLOW_LIB_FILES="$(foreach lib,$(SLOW_LIBS),$(call shift_view,$(lib)))" \
+    FAST_LIB_FILES="$(foreach lib,$(FAST_LIBS),$(call shift_view,$(lib)))"
+define shift_libs
+	mkdir -p $(SHIFT_LIB_DIR)
+	for lib in $(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))); do \
+	    grep -q 'when : "(ENA) + (!ENA \* SE)";' $$lib || exit 1; \
+	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(SHIFT_LIB_DIR)/$$(basename $$lib) || exit 1; \
+	done
+endef
 export SCAN_IN_PORTS := scan_in[*]
 export SCAN_IN_HOLD_MARGIN := 35  # ps
 export SCAN_IN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
@@ -91,7 +105,7 @@ FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 export CTS_FUNC_ODB CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB FINAL_DEF FINAL_GDS
 BACKEND_COMMON := flow/corners.tcl flow/backend.mk $(CONSTRAINTS)
-CLEAN_DIRS += $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)
+CLEAN_DIRS += $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(SHIFT_LIB_DIR)
 
 cts: $(CTS_ODB)
 
@@ -99,7 +113,8 @@ $(CTS_ODB): $(PLACE_ODB) flow/cts.tcl flow/port_registers.tcl flow/scan_hold.tcl
 	rm -rf $(CTS_DIR)
 	mkdir -p $(CTS_DIR)
 	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
-	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/scan_hold.tcl 2>&1 | tee $(CTS_DIR)/scan_hold.log
+	$(shift_libs)
+	$(SHIFT_VIEWS) /usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/scan_hold.tcl 2>&1 | tee $(CTS_DIR)/scan_hold.log
 
 route: $(ROUTE_ODB)
 
@@ -110,10 +125,18 @@ $(ROUTE_ODB): $(CTS_ODB) flow/route.tcl $(BACKEND_COMMON)
 
 eco: $(ECO_ODB)
 
+# Two passes on the routed database: the func constraints first, then the shift constraints, whose hold
+# ends include the chain heads and the scan hops that no func path reaches.
+ECO_FUNC_ODB := $(ECO_DIR)/func/$(DESIGN).odb
+
 $(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl $(BACKEND_COMMON)
 	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_DIR)
-	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	mkdir -p $(ECO_DIR)/func $(ECO_DIR)/shift
+	$(shift_libs)
+	ECO_SDC=$(FUNC_SDC) ECO_START_ODB=$(ROUTE_ODB) ECO_PASS_DIR=$(ECO_DIR)/func ECO_PASS_ODB=$(ECO_FUNC_ODB) \
+	    /usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/func/eco.log
+	$(SHIFT_VIEWS) ECO_SDC=$(SHIFT_SDC) ECO_START_ODB=$(ECO_FUNC_ODB) ECO_PASS_DIR=$(ECO_DIR)/shift ECO_PASS_ODB=$(ECO_ODB) \
+	    /usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/shift/eco.log
 
 final: $(FINAL_GDS)
 

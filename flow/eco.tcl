@@ -1,10 +1,10 @@
 set flow_dir [file dirname [info script]]
-set out_dir $::env(ECO_DIR)
+set out_dir $::env(ECO_PASS_DIR)
 set report_file $out_dir/eco.rpt
 source $flow_dir/corners.tcl
-read_db $::env(ROUTE_ODB)
+read_db $::env(ECO_START_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -59,8 +59,8 @@ set hold_short [expr {$hold < $hold_target}]
 
 if {!$setup_short && !$hold_short && $violations == 0} {
   puts "eco: nothing to fix, the routed design is passed on as it is"
-  write_db $::env(ECO_ODB)
-  write_def [file rootname $::env(ECO_ODB)].def
+  write_db $::env(ECO_PASS_ODB)
+  write_def [file rootname $::env(ECO_PASS_ODB)].def
 } else {
   # TIMING CHANGES
   # Only new and resized cells may move. The others are locked around the legalizer and released after.
@@ -116,8 +116,8 @@ if {!$setup_short && !$hold_short && $violations == 0} {
   drt::check_drc -output_file $out_dir/drc_after.rpt
   set violations [signal_markers $out_dir/drc_after.rpt]
 
-  write_db $::env(ECO_ODB)
-  write_def [file rootname $::env(ECO_ODB)].def
+  write_db $::env(ECO_PASS_ODB)
+  write_def [file rootname $::env(ECO_PASS_ODB)].def
 
   extract_for_timing $out_dir/$::env(DESIGN_NAME).spef
   report_stage_timing "after the change" $report_file
