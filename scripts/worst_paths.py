@@ -82,7 +82,13 @@ def main():
     args = parser.parse_args()
     for path in args.report:
         with open(path) as text:
-            found = paths(text.read())
+            report = text.read()
+        found = paths(report)
+        # Under a slack bound the timer may rightly find nothing, and says so.
+        if not found and args.groups is not None and report.strip() == "No paths found.":
+            print(f"{path}")
+            print(f"  no path under {1000 * args.groups:.1f} ps")
+            continue
         if not found:
             sys.exit(f"worst_paths: no path in {path}")
         if args.groups is not None:
