@@ -178,6 +178,8 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 GRADE_CONFIG := signoff/$(DESIGN)_1200.toml
 GRADE_OUT := build/signoff/$(DESIGN)_1200
+GRADE_DESIGN := build/grade_1200/design.json
+CLEAN_DIRS += build/grade_1200
 # The steps that read a sign-off run, once for each grade, and the steps that read only the layout
 GRADE_STEPS := whole-signoff worst-paths ir-parts spare-power
 LAYOUT_STEPS := reset-x scan-flush-final clock-tree bus-plan hold-count vt-mix-final floorplan-check \
@@ -211,9 +213,6 @@ vt-mix-final:
 # The bench's clock toggles every 416.5 ps, which a precision of 1 ps rounds to 417 ps, so that the bench's
 # reset trials, which predict edges from the time, drift by an edge every 833 cycles. The grade's bench
 # therefore runs at a precision of 100 fs. A design file with two clocks must stop the generator.
-GRADE_DESIGN := build/grade_1200/design.json
-CLEAN_DIRS += build/grade_1200
-
 grade-design: $(GRADE_DESIGN)
 
 $(GRADE_DESIGN): design.json scripts/grade_design.py

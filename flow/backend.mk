@@ -149,7 +149,7 @@ $(FINAL_GDS): $(FINAL_ODB) flow/gds_merge.py flow/image.tcl
 	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DEF) --tech $(KLAYOUT_TECH) \
 	    $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) $(addprefix --gds ,$(GDS_FILES)) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(FINAL_GDS) 2>&1 | tee $(FINAL_DIR)/gds_merge.log
-	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FINAL_DIR)/$(DESIGN).png \
+	QT_QPA_PLATFORM=offscreen PLACE_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FINAL_DIR)/$(DESIGN).png IMAGE_RESOLUTION=0.12 \
 	    openroad -exit -no_splash flow/image.tcl > $(FINAL_DIR)/image.log 2>&1
 
 # SIGN-OFF OF THE LAYOUT
