@@ -607,17 +607,19 @@ below are its findings.
      - medium
      - The synchronizers' first stages lose 167 ps of resolution time at
        833 ps, and no MTBF figure stood at either grade. The second stage's
-       setup slack at SS, which is the time left to resolve, is +625.1 ps
-       for the request and +633.2 ps for the reset at 833 ps (run r21),
-       about +792 ps at 1.0 GHz. The kit gives no resolution constant:
-       with 20 ps of window, a request toggling at 10 MHz and a constant of
-       15 ps, the request's MTBF is about 10^5 years at 1.2 GHz (10^10 at
-       1.0 GHz), but at 20 ps it is about 5 years (2.5 x 10^4 at 1.0 GHz).
+       setup slack at SS, which is the time left to resolve, was +625.1 ps
+       for the request and +633.2 ps for the reset at 833 ps with the
+       stages 33.5 and 18.5 um apart (run r21), and is +660.2 and +658.4 ps
+       with them together (run r23; +827.2 and +825.4 ps at 1.0 GHz). The
+       kit gives no resolution constant: with 20 ps of window, a request
+       toggling at 10 MHz and a constant of 15 ps, the request's MTBF is
+       about 10^6 years at 1.2 GHz (10^11 at 1.0 GHz), but at 20 ps it is
+       about 30 years (10^5 at 1.0 GHz).
      - The figures and their assumptions are in the integration notes. The
        placer had put the second stages 33.5 um (request) and 18.5 um
        (reset) from the first; each synchronizer's cells now move to its
        first stage before legalization, and the floorplan check holds the
-       stages within 5 um (0.4 and 0.3 um in run r22). A third stage would
+       stages within 5 um (0.4 and 0.3 um in runs r22 and r23). A third stage would
        move the performed access from ``s + 2`` to ``s + 3``, an interface
        change, so it is left to a release that has the flops' metastability
        data.

@@ -13,22 +13,24 @@ Views
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 layout, and ``make signoff`` writes them on its way.
 
-=============================  ===================================================
-file                           content
-=============================  ===================================================
-``bolster_pfl.gds``            the final layout, cells kept as instances
-``bolster_pfl.lef``            abstract with pins on M4 and M5, supply straps on M9
-``bolster_pfl.v``              the final netlist, with scan chains
-``bolster_pfl_ss.lib``         timing model at SS, 0.63 V, 100 C
-``bolster_pfl_ff.lib``         timing model at FF
-``bolster_pfl_ss.spef``        parasitics at the slow corner
-``bolster_pfl_ff.spef``        parasitics at the fast corner
-``bolster_pfl_func.sdc``       constraints of mode ``func``
-``bolster_pfl_shift.sdc``      constraints of mode ``shift``
-``bolster_pfl_pins.rst``       pin order along each edge with the neighbour of each pin, also as CSV
-``bolster_pfl_spares.csv``     every spare cell: kind, cell, island, place, orientation, tie cells and tie-high loads
-``chip_trial/``                the chip-level placement and routing trial of the abstract
-=============================  ===================================================
+==============================  ===================================================
+file                            content
+==============================  ===================================================
+``bolster_pfl.gds``             the final layout, cells kept as instances
+``bolster_pfl.lef``             abstract with pins on M4 and M5, supply straps on M9
+``bolster_pfl.v``               the final netlist, with scan chains
+``bolster_pfl_ss.lib``          timing model at SS, 0.63 V, 100 C
+``bolster_pfl_ff.lib``          timing model at FF
+``bolster_pfl_ss.spef``         parasitics at the slow corner
+``bolster_pfl_ff.spef``         parasitics at the fast corner
+``bolster_pfl_func.sdc``        constraints of mode ``func`` at 1.0 GHz
+``bolster_pfl_shift.sdc``       constraints of mode ``shift`` for the 1.0 GHz grade
+``bolster_pfl_func_1200.sdc``   constraints of mode ``func`` at 1.2 GHz
+``bolster_pfl_shift_1200.sdc``  constraints of mode ``shift`` for the 1.2 GHz grade
+``bolster_pfl_pins.rst``        pin order along each edge with the neighbour of each pin, also as CSV
+``bolster_pfl_spares.csv``      every spare cell: kind, cell, island, place, orientation, tie cells and tie-high loads
+``chip_trial/``                 the chip-level placement and routing trial of the abstract
+==============================  ===================================================
 
 Each timing model is written in a session with only its own corner loaded,
 from a copy of the constraints without ``set_driving_cell``, so the fast view
@@ -45,8 +47,63 @@ behaves as release 1.2 (version 1) for every input, apart from ``ID``, so a
 hub that never writes it needs no change. A region takes the value written at
 ``F + 10`` or earlier, ``RADIUS2`` at ``F + 19`` and ``RESOLUTION`` at
 ``F + 25`` (interface note, Timing at the ports), so a hub that changes the
-minimum and the radius together writes them a region apart. The full map is
-in the interface note, section Registers.
+minimum and the radius together writes them a region apart.
+
+Releases 2.1 and 3.0 read ``ID`` = 0x50460302 (version 3). Release 2.1 added
+``CONTROL`` at word address 0x0007 with ``NEUTRAL_EN`` in bit 0, reset 1:
+while it is 0 every neutral candidate of a region is dropped. A region takes
+the value held at ``F + 25``, as for ``RESOLUTION``. At its reset value the
+block behaves as release 2.0 for every input, apart from ``ID``. Release 3.0
+has release 2.1's register map. The full map is in the interface note,
+section Registers.
+
+Speed grades
+------------
+
+From release 3.0 one layout is signed off at two grades: the
+specification's 1.0 GHz and a 1.2 GHz grade. The function, the pins and the
+abstract are the same at both, so the grade is chosen by the chip's clock
+and the constraints that go with it.
+
+=====================  =====================  =====================
+                       1.0 GHz                1.2 GHz
+=====================  =====================  =====================
+period                 1,000 ps               833 ps
+constraints            ``*_func.sdc``         ``*_func_1200.sdc``
+region latency         47 cycles, 47.0 ns     47 cycles, 39.2 ns
+region interval        8 cycles               8 cycles
+feedthrough            3 cycles               3 cycles
+crossing of 25 ns      25 cycles              30 cycles
+power at the workload  72.5 mW                86.7 mW
+worst static drop      1.34%                  1.59%
+=====================  =====================  =====================
+
+A chip that runs the block at 1.2 GHz must change the following:
+
+* Clock the block at 833 ps and time it with the ``_1200`` constraints.
+  The neighbours' budgets stay in ps (contract C3), so each neighbour must
+  meet the same delays in a shorter cycle, and the port registers' window
+  around the mean clock arrival narrows from 50 ps to 41 ps (5% of the
+  period), which the block keeps.
+* The control port's bounds are one functional period, 833 ps, on
+  ``ctl_*`` and ``rst_n``. The hub's protocol is unchanged: an access is
+  still performed at ``s + 2`` (interface note, Timing at the ports).
+* A 25 ns crossing lasts 30 cycles, 3.75 slots of 8 cycles. Five slices
+  offer the 18.75 slots a crossing that six offer at 1.0 GHz, and they
+  replace six only if the regionizer fills every slot, with slots running
+  on across the crossings' edges (design review DR-44). With whole regions
+  kept inside a crossing a slice takes 3 regions a crossing at either
+  grade.
+* The supply current rises with the clock (contract C7).
+* Scan shift stays at 100 MHz.
+
+The request and reset synchronizers' second stages keep +660.2 ps and
++658.4 ps of setup slack at SS at 1.2 GHz (+827.2 ps and +825.4 ps at
+1.0 GHz, r23), the time that the first stage has to resolve. The kit gives
+no resolution constant for its flops. With a window of 20 ps and a request
+that toggles at 10 MHz, a constant of 15 ps gives an MTBF of about 10^6
+years a slice at 1.2 GHz and 10^11 at 1.0 GHz, and a constant of 20 ps about
+30 years and 10^5 years (design review DR-46). A chip that needs a bound must have the flops characterized.
 
 Contracts
 ---------
@@ -85,13 +142,16 @@ C3. Port budgets
   closes hold against a neighbour whose output changes at the very clock
   edge. Every register on an input or output bit stands at its pin (within
   20 um, or the bound of ``flow/port_bounds.csv`` where a macro slot covers
-  the edge). The input registers capture ahead of that mean, by 11 ps at FF
-  and 20 to 25 ps at SS on average for each input group, the farthest 34 ps
-  at SS (r15, clock tree check; the sign-off's port skew is 32.5 ps), inside
-  the sign-off's 50 ps window. Each input bit then closes hold with exactly
-  one delay cell at its pin (r15, hold count); the inputs carry 377 hold
-  cells in all, against 1,160 in release 1.0. The output registers stand up
-  to 11 ps after the mean, 2 to 9 ps on average for each output group. A
+  the edge). The port registers stand from 29.5 ps ahead of that mean to
+  17.6 ps after it at SS, and from 18.0 ps ahead to 12.2 ps after at FF
+  (r23, clock tree check; the sign-off's port skew is 29.0 ps at 1.0 GHz and
+  29.0 ps at 1.2 GHz), inside the sign-off's window of 5% of the
+  period (50 ps, 41 ps at 1.2 GHz); the input registers capture ahead of the
+  mean. Each input bit closes hold with one delay cell at its pin, but
+  ``clu_first`` with three (r23, hold count); the inputs carry 379 hold
+  cells in all, against 1,160 in release 1.0. From release 3.0 the cluster
+  input clock gates' enables take a port buffer of their own beside
+  ``clu_valid``'s delay cell. A
   chip that balances its tree to the block's clock pin
   meets the budgets as written. A neighbour's real minimum clock-to-output
   (about 20 ps at FF for a register) would remove most of the input cells,
@@ -109,10 +169,10 @@ C3. Port budgets
 
 C4. Clock insertion delay
   The clock pin sits on the notch wall at the inner corner. From the pin the
-  registers see the clock at 211 to 259 ps (mean 246 ps) at the slow corner
-  and at 117 to 150 ps (mean 140 ps) at the fast corner, midway between the
-  early and late arrivals, and the SRAMs 43 to 57 ps (SS) and 26 to 37 ps
-  (FF) before the registers that feed them (r15, clock tree check). The
+  registers see the clock at 201 to 253 ps (mean 235 ps) at the slow corner
+  and at 121 to 157 ps (mean 141 ps) at the fast corner, midway between the
+  early and late arrivals, and the SRAMs 46 to 57 ps (SS) and 26 to 41 ps
+  (FF) before the registers that feed them (r23, clock tree check). The
   input registers are clocked ahead of the mean by branches of their own
   (contract C3). The chip's tree balances to the block's pin with these
   delays, which the timing models carry.
@@ -129,21 +189,9 @@ C6. Scan
   8 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en``
   high at 100 MHz. The ASAP7 scan flops have only an inverted output, so a
   chain with an odd number of flops inverts. The test controller must
-  expect these lengths and polarities (r15, scan flush on the final netlist
-  of release 2.0; the spare flops are on no chain):
-
-  =====  ======  =========
-  chain  flops   output
-  =====  ======  =========
-  0      1,125   inverted
-  1      1,126   true
-  2      1,125   inverted
-  3      1,126   true
-  4      1,126   true
-  5      1,125   inverted
-  6      1,126   true
-  7      1,126   true
-  =====  ======  =========
+  expect these lengths and polarities (r23, scan flush on the final netlist
+  of release 3.0; the spare flops are on no chain). Every chain has 1,126
+  flops and a true output.
 
   ``test_mode`` is not read inside the block. In functional mode ``scan_en``
   and ``test_mode`` are 0.
@@ -154,13 +202,14 @@ C7. IR share
   VSS at x = 4.36 + 21.6 k um (k = 0 to 9), each running from the bottom of
   the core to y = 126.64 um west of the notch wall (x = 123.66 um) and to
   69.74 um east of it, as the abstract's pin shapes give them. The chip
-  connects to every strap. At the workload the block draws
-  71.1 mW, 102 mA on each rail, of which 16 memories draw 4.0 mA each (r15).
-  Fed over all its M9 straps, the block's own static drop is 1.30% on VDD
-  and 1.33% to 1.34% on VSS (r09, r11, r13 and r15), within its
-  own bar of 2% (a goal of the sign-off configuration), so the chip's grid
-  may drop up to 1.0% of the supply to the
-  block's straps within the specification's 3% (1.66% on the figures of r09).
+  connects to every strap. At the workload the block draws 72.5 mW at
+  1.0 GHz, about 104 mA on each rail, of which 16 memories draw 45.3 mW,
+  and 86.7 mW at 1.2 GHz, about 124 mA, with 53.9 mW in the memories (r23).
+  Fed over all its M9 straps, the block's own static drop is 1.31% on VDD
+  and 1.34% on VSS at 1.0 GHz and 1.59% (11.1 mV) at 1.2 GHz (r23), within
+  its own bar of 2% (a goal of the sign-off configuration), so the chip's
+  grid may drop up to 1.0% of the supply to the block's straps within the
+  specification's 3%.
   The figures rest on the SRAMs' typical-only views and are estimates; the
   design plan, section Power grid, gives the path of the drop.
 

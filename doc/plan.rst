@@ -974,8 +974,8 @@ Synchronizers
   The request and reset synchronizers' first stages have 167 ps less to
   resolve at 833 ps. Each synchronizer's cells are placed together at its
   first stage, and the floorplan check holds its two stages within 5 um,
-  so that the first stage keeps the cycle but the second's setup: +625 ps
-  at SS at 833 ps. The kit gives no resolution constant, so the MTBF is an
+  so that the first stage keeps the cycle but the second's setup: +660 ps
+  at SS at 833 ps (run r23). The kit gives no resolution constant, so the MTBF is an
   estimate (design review DR-46, integration notes).
 
 Hold

@@ -211,8 +211,32 @@ Coverage and mutants are judged at 1.0 GHz, where the RTL's behaviour in
 cycles is the same. The default draw of the mutant check holds no mutant of
 the ``NEUTRAL_EN`` logic (the ``CONTROL`` register, its read, the two
 per-region copies and the gate on the neutral test's pass bit), so we ran
-the mutant check alone with seeds 1 to 14 on the release 3.0 sources. Their
-outcomes, and every survivor among them, are in the release's run record.
+the mutant check alone with seeds 1 to 14 on the release 3.0 sources (commit
+3e86e5d, whose RTL is release 3.0's). Two of their 700 mutants fell in that
+logic, both in the read of ``CONTROL`` (seed 3: a constant bit of the read
+data inverted; seed 7: the read's case match stuck at 0), and the
+``neutral_enable`` run caught both. The draws caught 93% to 100% of their
+30 mutants and 80% to 100% of their 20 in control logic. Their 32 survivors
+are these, and none has a better test yet, since the bench is locked:
+
+* clock gate enables held at 1, or their reset or test term held, in the
+  pair units, the column sums' front stages, the dividers, the cluster
+  stage's broadcast and entries, the sequencer's queue and the cluster
+  writer's input gate (14 survivors). They only clock registers in cycles
+  whose values nothing uses, which the mutant check could not prove within
+  its time limit;
+* the link busy count of the cluster stage (three), the neutral stage's busy
+  count (four) and the dividers' stage tokens (two), which only keep those
+  gates open longer;
+* a feedthrough bit stuck at 0 (seed 2), a bit that the bench never sets
+  (see Known weaknesses);
+* a tile's front load term (seed 4), the cluster writer's write enable (seed
+  6), the sequencer's start term, its restart term and its
+  ``assembly_start`` reset, the track writer's first-phase tag select, a
+  divider ``zero`` bit and one bit of a divider stage's subtraction (seeds
+  8, 11, 12, 13 and 14), which the locked bench's runs do not catch. We have
+  not worked out for each whether any input sequence shows it at the ports.
+
 
 Coverage and mutants
 --------------------
@@ -222,7 +246,14 @@ the twelve runs in run r03, against a bar of 90%, and CI runs it on every
 landing since RTL freeze. Its mutant check passed in the default draw with 28
 of 30 caught (one further mutant proved equivalent, two set aside as changes
 of a RAM's idle pins) and 20 of 20 in control logic, and in the draw with
-seed 7 with 29 of 30 and 19 of 20. The survivors are:
+seed 7 with 29 of 30 and 19 of 20. On the release 3.0 sources (run r23) the
+default draw caught 26 of 30 and 20 of 20 in control logic, against bars of
+85% and 70%. Its four survivors are the first two below, the reset term of
+the sequencer's minimum pT copy (``load_beat == 0 || rst``), which only keeps
+the copy known through reset, and the link busy count's enable of a tile's
+link delay gate, which CI's run of the same draw caught: the verdict of a
+mutant that the proof cannot settle within its time limit depends on the
+machine's load. The survivors of earlier releases are:
 
 * ``ctl_rdata[29]`` stuck at 0. No register returns bit 29 set before the
   REGIONS counter passes 2^29 regions, so no run of bounded length reaches it.

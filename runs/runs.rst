@@ -199,3 +199,53 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 6,771 logic with the 19 used spares, and 109 free spares; no cell added
      - ``r18_release_2_1.rst``
+   * - r19
+     - 36243ef
+     - the 1.2 GHz trial: release 2.1's RTL at 833 ps to GDS, the grade's timing groups; FAIL on ``clu_valid`` into the cluster input clock gates
+     - -10.3 (833 ps)
+     - -16.3
+     - +5.1
+     - 0
+     - not run
+     - not measured
+     - ``r19_trial_1200.rst``
+   * - r20
+     - 2d9663b
+     - the clock gates off the port's hold cell; whole sign-off at 1.2 GHz, FAIL on the ``control`` run at 1 ps precision and on hold
+     - +59.7 (833 ps)
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 7,316.9 placed
+     - ``r20_hold_cell_split.rst``
+   * - r21
+     - 13af3dc with input cells for 12 ps
+     - tie-high loads; the grade's timing groups and the own steps, bus plan FAIL
+     - +53.6 (833 ps)
+     - 0
+     - +6.6
+     - 0
+     - not run
+     - not measured
+     - ``r21_tie_high_loads.rst``
+   * - r22
+     - 3e86e5d, then 9c03724
+     - synchronizers together; the grade's timing groups, shift hold +3.8 ps, then +11.2 ps with the routed shift pass
+     - +61.4 (833 ps)
+     - 0
+     - +11.2
+     - 0
+     - not run
+     - not measured
+     - ``r22_synchronizers_shift_hold.rst``
+   * - r23
+     - 9c03724
+     - release 3.0, clean ``make signoff`` with ``--record``: PASS at 1.0 GHz and, run again in the same clone after the grade's design file was built, at 1.2 GHz; every own step passed
+     - +228.4 (1.0 ns), +61.4 (833 ps)
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 7,275.3 placed
+     - ``r23_release_3_0.rst``

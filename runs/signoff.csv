@@ -3,20 +3,38 @@ bolster_pfl,bench_feedthrough_cycles,3
 bolster_pfl,bench_link_columns,2
 bolster_pfl,bench_region_interval_cycles,8
 bolster_pfl,bench_region_latency_cycles,47
-bolster_pfl,cell_area_um2,6879.44
+bolster_pfl,cell_area_um2,7275.3
 bolster_pfl,core_area_um2,25104.4
 bolster_pfl,die_area_um2,26532
-bolster_pfl,excepted_endpoints,504
+bolster_pfl,excepted_endpoints,508
 bolster_pfl,exceptions,10
-bolster_pfl,hold_slack_ns,0.003754
+bolster_pfl,hold_slack_ns,0.01117
 bolster_pfl,max_delays_ns,1
 bolster_pfl,period_ns,1
-bolster_pfl,power_mw,71.1108
+bolster_pfl,power_mw,72.5441
 bolster_pfl,region_throughput,16
-bolster_pfl,setup_slack_ns,0.07412
-bolster_pfl,synth_cells,38013
-bolster_pfl,timed_endpoints,39124
-bolster_pfl,wire_length_um,272068
+bolster_pfl,setup_slack_ns,0.228404
+bolster_pfl,synth_cells,40742
+bolster_pfl,timed_endpoints,39136
+bolster_pfl,wire_length_um,283322
+bolster_pfl_1200,bench_feedthrough_cycles,3
+bolster_pfl_1200,bench_link_columns,2
+bolster_pfl_1200,bench_region_interval_cycles,8
+bolster_pfl_1200,bench_region_latency_cycles,47
+bolster_pfl_1200,cell_area_um2,7275.3
+bolster_pfl_1200,core_area_um2,25104.4
+bolster_pfl_1200,die_area_um2,26532
+bolster_pfl_1200,excepted_endpoints,508
+bolster_pfl_1200,exceptions,10
+bolster_pfl_1200,hold_slack_ns,0.01117
+bolster_pfl_1200,max_delays_ns,0.833
+bolster_pfl_1200,period_ns,0.833
+bolster_pfl_1200,power_mw,86.6692
+bolster_pfl_1200,region_throughput,16
+bolster_pfl_1200,setup_slack_ns,0.061404
+bolster_pfl_1200,synth_cells,40742
+bolster_pfl_1200,timed_endpoints,39136
+bolster_pfl_1200,wire_length_um,283322
 bolster_pfl_eco1,bench_feedthrough_cycles,3
 bolster_pfl_eco1,bench_link_columns,2
 bolster_pfl_eco1,bench_region_interval_cycles,8

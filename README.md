@@ -6,60 +6,58 @@ hadronic clusters, links each track to each cluster within a programmable
 radius in eta and phi, shares every cluster's energy among its linked tracks
 in proportion to their pT, and emits 16 charged and up to 16 neutral
 candidates. It also carries the regionizer's 137-bit stream to the next slice
-in exactly 3 cycles. The block is built flat in ASAP7 at 1.0 GHz on an
-L-shaped outline with 16 SRAM macros.
+in exactly 3 cycles. The block is built flat in ASAP7 on an L-shaped outline
+with 16 SRAM macros, and one layout is signed off at the specification's
+1.0 GHz and at a 1.2 GHz grade.
 
-![routed layout](runs/r17_final.png)
+![routed layout](runs/r23_final.png)
 
-The picture is the routed layout of release 2.1 from run r17, with the spare
-cell islands framed, the spares that release 2.1 uses framed in purple and
-the nets that it routed redrawn over them (the notch at the northeast holds
-the neighbouring regionizer; pins on the edges, the SRAMs labelled by
-memory, bank and lane; the supply straps are hidden).
+The picture is the routed layout of release 3.0 from run r23, with the spare
+cell islands framed (the notch at the northeast holds the neighbouring
+regionizer; pins on the edges, the SRAMs labelled by memory, bank and lane;
+the supply straps are hidden).
 
 ## Targets and results
 
-From release 3.0 the sources hold release 2.1's function (`CONTROL.NEUTRAL_EN`
-and `ID` 0x50460302), and one layout is built for the 1.2 GHz grade and
-signed off at both grades (`signoff/bolster_pfl.toml` at 1.0 GHz,
-`signoff/bolster_pfl_1200.toml` at 1.2 GHz). Until that layout is signed off,
-the table gives release 2.1's figures, built at commit 1199e4e: the change's
-sign-off, with every own check passing, ran in run r17 (which wrote its rows
-of `runs/signoff.csv`), and a clean `make signoff` of that commit rebuilt
-release 2.0 byte for byte, signed it off, built the change and signed it off,
-under the sign-off command's release bars in run r18. Figures that
-rest on the SRAMs' typical-only timing views are estimates.
+Release 3.0 is signed off at both grades from one layout, built at 833 ps:
+`signoff/bolster_pfl.toml` at 1.0 GHz and `signoff/bolster_pfl_1200.toml`
+at 1.2 GHz, with every own check passing, in run r23 (which wrote both
+configurations' rows of `runs/signoff.csv`) and in the clean release run
+r24. Figures that rest on the SRAMs' typical-only timing views are
+estimates.
 
-| target | required | measured | run |
-|---|---|---|---|
-| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns, 10 ns | +74.1 ps worst slack (`func`), +307.0 ps (`shift`) | r17 |
-| hold at FF and SS, both modes | no violation | +3.4 ps worst, at FF in both modes | r17 |
-| release 2.1 against release 2.0 | `func` setup at SS and `ft_in` hold at FF within 2 ps of r15's +74.1 and +3.8 ps; the change's own paths at least +40 ps setup and +5 ps hold | +74.1 and +3.4 ps; the change's paths at least +133.0 ps and +10.9 ps | r17 |
-| metal-only change | no cell added, removed, moved or resized; at most 90 nets routed again | 0, 0, 0, 0; 55 nets; masks M1 to M7 and V1 to V6 | r17 |
-| port registers against the mean clock arrival | within 50 ps at every corner | 32.5 ps at SS (sign-off's port skew) | r17 |
-| port registers at their pins | 20 um, or the listed bound in front of a macro | worst 22.1 um of 27 (`cand_data[70]`), under 5 um elsewhere but the notch floor | r15 |
-| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | r17, bench `workload` |
-| region latency, last input beat to last candidate | 64 cycles at most | 47 | r17, bench `workload` |
-| feedthrough, port to port | exactly 3 cycles | 3 | r17, bench `workload` |
-| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.33% worst rail | r17 |
-| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%); release 2.1 leaves the grid as it is | r15 (`make grid-share`) |
-| macro power | 22.4 mW at least | 45.3 mW (kit views), 71.1 mW in all | r17 |
-| utilization over the L | 48% at RTL freeze, 52% ceiling | 48.05% at freeze; 48.99% in the final layout with the spares, 51.16% with the cells that the tree and repairs insert; release 2.1 adds no cell | r01, r15 |
-| spare cells: reach | every logic cell within 30 um of an island with every kind | 24.0 um, 37 islands with all 14 kinds after the change took 19 spares | r17 (floorplan check) |
-| spare cells: area | 1% to 3% of release 1.3's cell area (6,784.4 um2) | 108.8 um2, 1.60% (790 spares and 137 tie cells free) | r17 (floorplan check) |
-| SLVT share of cells | 25% at most | 0% | r17 (own check on the final netlist) |
-| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | r17 |
-| cells | about 52,000 | 37,940 synthesized (patched copy), 43,717 logic cells in the changed layout, free spares apart | r17 |
-| coverage, lines and branches | 90% | 100%, 100% | r17 |
-| mutants caught | 85%, 70% in control | 90.0%, 100% | r17 |
-| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | r17 |
-| `ALIGN_ERRORS` saturation | holds at 0xFFFF | holds after 66,135 errors | own run, CI |
-| `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values | r17, CI |
+| target | required | 1.0 GHz | 1.2 GHz | run |
+|---|---|---|---|---|
+| clock, setup at SS (0.63 V, 100 C) with 5% OCV, modes `func` and `shift` | 1.0 ns or 0.833 ns, and 10 ns; +15 ps by the project's own goal at 0.833 ns | +228.4 ps (`func`), +413.6 ps (`shift`) | +61.4 ps (`func`), +246.6 ps (`shift`) | r23 |
+| hold at FF and SS, both modes | no violation; +5 ps at FF by the project's own goal | +11.2 ps worst, at FF in both modes | +11.2 ps | r23 |
+| port registers against the mean clock arrival | within 5% of the period (50 ps, 41 ps) at every corner | 29.0 ps (sign-off's port skew); -29.5 to +17.6 ps at SS | 29.0 ps (sign-off's port skew) | r23 |
+| port registers at their pins | 20 um, or the listed bound in front of a macro | held by the floorplan check on the placed and the final layout | as 1.0 GHz | r23 |
+| region rate (interval x columns) | 16 cycles at most | 8 x 2 = 16 | 8 x 2 = 16 | r23, bench `workload` |
+| region latency, last input beat to last candidate | 64 cycles at most | 47 (47.0 ns) | 47 (39.2 ns) | r23, bench `workload` |
+| feedthrough, port to port | exactly 3 cycles | 3 | 3 | r23, bench `workload` |
+| static IR drop per rail | 3% at most; 2% by the project's own goal, which leaves the chip 1% | 1.34% worst rail (9.35 mV) | 1.59% worst rail (11.1 mV) | r23 |
+| M7 tracks under the supply grid | at most half of r07's 25.6%, M6 no more than r07's 15.2% | M7 12.1%, M6 12.0% (M5 21.4%), the grid of release 2.0 | as 1.0 GHz | r23 (`make grid-share`) |
+| macro power | 22.4 mW at least | 45.3 mW (kit views), 72.5 mW in all | 53.9 mW (kit views), 86.7 mW in all | r23 |
+| SLVT share of cells | 25% at most | 0%, block leakage 2.09 mW | as 1.0 GHz | r23 (own check on the final netlist) |
+| utilization over the L | 48% at RTL freeze, 52% ceiling | 48.05% at freeze; 49.33% at the floorplan, 50.19% in the final layout with the spares | as 1.0 GHz | r01, r23 |
+| spare cells: reach | every logic cell within 30 um of an island with every kind | 24.0 um, 37 islands with all 14 kinds | as 1.0 GHz | r23 (floorplan check) |
+| spare cells: area | 1% to 3% of release 1.3's cell area (6,784.4 um2) | 111.2 um2, 1.64% (809 spares and 137 tie cells) | as 1.0 GHz | r23 (floorplan check) |
+| tie-high spares on a net | each drives a spare input that is safe tied high | 37 of 37, input B of each island's first NAND2 | as 1.0 GHz | r23 (floorplan check) |
+| synchronizer stages together | within 5 um | 0.4 um (request), 0.3 um (reset) | as 1.0 GHz | r23 (floorplan check) |
+| die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | as 1.0 GHz | r23 |
+| cells | about 52,000 | 40,742 synthesized, 48,448 placed with the spares, taps and repair cells | as 1.0 GHz | r23 |
+| coverage, lines and branches | 90% | 100%, 100% | judged at 1.0 GHz | r23 |
+| mutants caught | 85%, 70% in control | 86.7%, 100% | judged at 1.0 GHz | r23 |
+| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | as 1.0 GHz | r23 |
+| `ALIGN_ERRORS` saturation | holds at 0xFFFF | holds after 66,135 errors | as 1.0 GHz | own run, CI |
+| `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values | as 1.0 GHz | r23, CI |
 
 RTL freeze: the RTL was frozen at commit e70f353, the last change that a
-report asked for. The one RTL change since is `LINK_PT_MIN`, which the
-release 1.3 change request asked for; it entered the sources at commit
-abda7bc for release 2.0. At its measured cell area (5,579 um2 of cells, 654 um2
+report asked for. The RTL changes since are `LINK_PT_MIN`, which the
+release 1.3 change request asked for (in the sources from commit abda7bc,
+release 2.0), and `CONTROL.NEUTRAL_EN`, release 2.1's change, in the
+sources from commit 36243ef (release 3.0). The 1.2 GHz grade's trial asked
+for no RTL change, so the grade's RTL freeze is that commit's RTL. At its measured cell area (5,579 um2 of cells, 654 um2
 added by scan, 99 um2 of taps and 3,434 um2 of macros), 48% utilization over
 the L gave a core of 20,324 um2 in a 206.01 x 128.79 um bounding box
 (26,532 um2), with the notch corner at (123.66, 70.74) um. That outline, the
@@ -81,6 +79,7 @@ commit that adds its documents. The repository keeps no tags.
 | 1.3 | b695c5d | the commits after it, which add only documents | r12 |
 | 2.0 | 5f6f028 | the commits after it, which add only documents | r16 |
 | 2.1 | 1199e4e | the commits after it, which add only documents | r18 |
+| 3.0 | RELEASE_COMMIT | the commits after it, which add only documents | r24 |
 
 Release 1.0 stays buildable from its commit: `make final` of a fresh
 checkout of 5bcf21e rebuilt its GDS byte for byte (see the r08 record), and
@@ -89,6 +88,77 @@ Release 1.2 was rebuilt byte for byte by every `make signoff` of release
 1.3, and a fresh checkout of b695c5d still builds release 1.3's GDS byte for
 byte (see the r13 record). Release 2.0 is rebuilt byte for byte by every
 `make signoff` of release 2.1, which checks its GDS digest before the change.
+Release 2.1 stays buildable from its commit 1199e4e, whose `make signoff`
+builds release 2.0 and the change on it (run r18).
+
+## Release 3.0
+
+Release 3.0 is an all-layer revision that adds a 1.2 GHz grade. Release
+2.1's function enters the sources, and the block is laid out again on its
+frozen outline, macro slots, pins and pin order, so the abstract stays a
+drop-in. One layout, built at 833 ps, is signed off at 1.0 GHz and at
+1.2 GHz. The design is in the design plan (section Speed grade 1.2 GHz),
+its review in the design review (DR-43 to DR-51), the tests in the
+verification notes (section Speed grade 1.2 GHz), the integration notes'
+section Speed grades, and the runs r19 to r24.
+
+Changed:
+
+- The sources hold release 2.1's patched RTL, interface note, model, bench
+  and cases, and `eco/` with its targets left the tree.
+- The constraints take the functional period from `CLOCK_PERIOD_PS` (1000
+  or 833 ps, nothing else), which each grade's configuration sets; both
+  configurations include their locked limits and one shared body
+  (`signoff/bolster_pfl_common.toml`). The grade's design file
+  (`make grade-design`) sets the clock to 0.833 ns and the bench's time
+  precision to 100 fs, so that its half period of 416.5 ps is exact.
+- An input pin's hold cell drives only the loads that need it; the cluster
+  input clock gates' enables take a port buffer of their own (r19: -10.3 ps
+  on `clu_valid`, r20: +59.9 ps). Pin cells are chosen for 12 ps, and the
+  port registers stop the clock stage beyond 41 ps.
+- The routed hold stage runs a `func` and then a `shift` pass, and the
+  flow's shift sessions read copies of the sequential views in which a clock
+  gate passes its clock while its test enable is held at 1, so that they
+  time the registers behind the gates (r22: shift hold +3.8 ps before,
+  +11.2 ps after).
+- Each synchronizer's cells are placed together at its first stage, and the
+  floorplan check holds its stages within 5 um.
+- Each island's tie-high spare drives input B of its first NAND2, so that a
+  later metal change that uses it is not counted as an added cell; the spare
+  table says which.
+- The worst-path record gives the worst setup path of each stage group and
+  both synchronizers' resolution slack; the bus plan holds the buses of the
+  folded sources; the hand-off writes the constraints of both grades.
+
+Closed in this release:
+
+- Setup at SS at 0.833 ns keeps +61.4 ps on the sign-off's parasitics,
+  against the project's goal of +15 ps, with no SLVT cell, and hold at FF
+  keeps +11.2 ps in both modes, the `ft_in` bits included (release 2.1:
+  +3.4 ps).
+- No stage was added: latency stays 47 cycles, the interval 8 cycles and the
+  feedthrough 3 cycles at both grades, and every unit and macro is at full
+  size with `LINK_COLUMNS` = 2.
+- Static drop at 1.2 GHz stays inside the project's 2% with the grid of
+  release 2.0.
+- The tie-high spares can now serve a frozen change (release 2.1's DR-41).
+
+Open, none of them a missed target, so there is no `signoff/pending`:
+
+- The kit gives no resolution constant for its flops, so the synchronizers'
+  MTBF is an estimate with an assumed constant (DR-46).
+- At 1.2 GHz the memory path's part of the drop leaves about 2.8 mV of the
+  4 mV kept for what the memories' typical-only views miss (DR-47).
+- Five slices replace six only if the regionizer fills every slot across the
+  crossings' edges (DR-44).
+- The mutant check's draws with seeds 1 to 14 held two mutants of the
+  `NEUTRAL_EN` logic, both caught; they left survivors in other logic, most
+  of them clock enables held at 1, which no test in the locked bench can
+  tell from the design (verification notes and the r23 record).
+- The routed hold stage inserts about 1,500 buffers to lift ends under
+  10 ps in the flow's own timer.
+- Everything left open by release 2.1 below stays open, but for the
+  tie-high spares' loads and release 2.1's `ft_in` hold.
 
 ## Release 2.1
 
