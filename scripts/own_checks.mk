@@ -120,7 +120,8 @@ worst-paths:
 	done
 	PATHS_LIBS="$(foreach lib,$(SLOW_LIBS),$(call PATHS_VIEW,$(lib)))" PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef \
 	    PATHS_SDC=$(SIGNOFF_OUT)/timing/func/SS/effective.sdc PATHS_CHECK=max PATHS_COUNT=5 PATHS_GROUPS='$(PATHS_GROUPS)' \
-	    PATHS_OUT=$(PATHS_DIR)/func_SS_setup.rpt $(PATHS_RUN) > $(PATHS_DIR)/func_SS_setup.log 2>&1
+	    PATHS_OUT=$(PATHS_DIR)/func_SS_setup.rpt PATHS_UNIT_OUT=$(PATHS_DIR)/unit_slack.txt \
+	    $(PATHS_RUN) > $(PATHS_DIR)/func_SS_setup.log 2>&1
 	for mode in func shift; do \
 	    PATHS_LIBS="$(foreach lib,$(FAST_LIBS),$(call PATHS_VIEW,$(lib)))" PATHS_SPEF=$(PATHS_SPEF_DIR)/FF.spef \
 	    PATHS_SDC=$(SIGNOFF_OUT)/timing/$$mode/FF/effective.sdc PATHS_CHECK=min PATHS_COUNT=5 \
@@ -129,9 +130,6 @@ worst-paths:
 	done
 	python3 scripts/worst_paths.py $(PATHS_DIR)/func_SS_setup.rpt $(PATHS_DIR)/func_FF_hold.rpt \
 	    $(PATHS_DIR)/shift_FF_hold.rpt --limit 10 | tee $(PATHS_DIR)/worst_paths.txt
-	PATHS_LIBS="$(SLOW_LIBS)" PATHS_SPEF=$(PATHS_SPEF_DIR)/SS.spef PATHS_SDC=$(SIGNOFF_OUT)/timing/func/SS/effective.sdc \
-	    PATHS_THREADS=$(PATHS_THREADS) PATHS_DEF=$(FINAL_DEF) PATHS_OUT=$(PATHS_DIR)/unit_slack.txt \
-	    openroad -exit -no_splash scripts/unit_slack.tcl > $(PATHS_DIR)/unit_slack.log 2>&1
 	cat $(PATHS_DIR)/unit_slack.txt
 
 # Every setup path at SS under the grade's own goal, by the units of its start and end, for the run records.

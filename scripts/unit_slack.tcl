@@ -1,21 +1,6 @@
-set_thread_count $::env(PATHS_THREADS)
-
-# LAYOUT, SLOW CORNER
-foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-foreach lib $::env(PATHS_LIBS) {
-  read_liberty $lib
-}
-read_def $::env(PATHS_DEF)
-read_spef $::env(PATHS_SPEF)
-set_cmd_units -time ns -capacitance fF -resistance kohm
-set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
-
 # WORST SETUP PATH OF EACH STAGE GROUP
 # A group that matches no path stops the record, so that a renamed register cannot drop out of it.
-set out [open $::env(PATHS_OUT) w]
+set out [open $::env(PATHS_UNIT_OUT) w]
 proc worst {out label args} {
   set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
   if {![llength $paths]} {

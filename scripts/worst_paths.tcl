@@ -78,3 +78,8 @@ if {[info exists ::env(PATHS_GROUPS)] && $::env(PATHS_GROUPS) ne ""} {
   }
   close $report
 }
+
+# STAGE GROUPS
+if {[info exists ::env(PATHS_UNIT_OUT)] && $::env(PATHS_UNIT_OUT) ne ""} {
+  source [file join [file dirname [info script]] unit_slack.tcl]
+}
