@@ -833,8 +833,9 @@ carry that many regions only if the regionizer fills every slot, with slots
 running on across the crossings' edges. With whole regions kept inside a
 crossing a slice takes 3 regions a crossing at either grade, and five slices
 carry 15, against 18 for six at 1.0 GHz (integration notes, Speed grades).
-One layout is built at 833 ps and signed
-off twice: ``signoff/bolster_pfl.toml`` at the specification's 1.0 GHz and
+
+One layout is built at 833 ps and signed off twice:
+``signoff/bolster_pfl.toml`` at the specification's 1.0 GHz and
 ``signoff/bolster_pfl_1200.toml`` with ``func`` at 0.833 ns. The outline,
 the 16 macro slots, every pin and the pin order stay frozen, and the
 function is release 2.1's, with ``ID`` at 0x50460302. The constraints are
@@ -902,7 +903,8 @@ SLVT
   pass, with both modes timed again after them, and would be bounded by
   leakage as well as by the project's own check of 25% of cells. Release
   2.1 used none, and its block leakage at the sign-off's corner was 2.08 mW
-  (run r17).
+  (run r17). Release 3.0 uses none either, with 2.09 mW of block leakage
+  (run r23).
 
 Power and static drop
   Dynamic power scales with the clock. Release 2.1 drew 71.1 mW at 1.0 GHz
@@ -915,7 +917,9 @@ Power and static drop
   the 4 mV kept there for what the typical-only views miss falls to about
   2.8 mV. Every figure that rests on the memories' typical-only views is an
   estimate: with SS delays about 1.5 times the typical, the paths out of
-  the memories would lose about 75 ps of their +233 ps.
+  the memories would lose about 75 ps of their +233 ps. Run r23 measured
+  86.7 mW at 1.2 GHz, 53.9 mW of it in the memories, and a worst drop of
+  1.59% (11.1 mV, VSS; VDD 1.55%), against 72.5 mW and 1.34% at 1.0 GHz.
 
 The trial
   The first trial laid release 2.1's RTL out at 833 ps on the frozen
@@ -962,21 +966,23 @@ The trial
   flops) and the copies retimed, which moves the deciding edges that the
   interface note states.
 
-  Two layouts after the trial (runs r20 and r21, the second with the spare
-  plan's tie-high loads and the port hold margin below) gave +59.7 and
-  +53.6 ps of setup at SS on the sign-off's parasitics, so the spread of
-  placement and routing stays well inside the goal of +15 ps.
-  The grade's RTL freeze is therefore release 2.1's RTL as the sources hold
-  it, and any later RTL change needs a reason from a report, a review or a
-  failing test.
+  The layouts after the trial (runs r20 to r23, with the spare plan's
+  tie-high loads, the port hold margin and the synchronizers below added in
+  turn) gave +59.7, +53.6, +62.7 and +61.4 ps of setup at SS on the
+  sign-off's parasitics, so the spread of placement and routing stays well
+  inside the goal of +15 ps.
+
+  The grade's RTL freeze is release 2.1's RTL as the sources hold it (commit
+  36243ef), and any later RTL change needs a reason from a report, a review
+  or a failing test.
 
 Synchronizers
   The request and reset synchronizers' first stages have 167 ps less to
   resolve at 833 ps. Each synchronizer's cells are placed together at its
   first stage, and the floorplan check holds its two stages within 5 um,
   so that the first stage keeps the cycle but the second's setup: +660 ps
-  at SS at 833 ps (run r23). The kit gives no resolution constant, so the MTBF is an
-  estimate (design review DR-46, integration notes).
+  at SS at 833 ps (run r23). The kit gives no resolution constant, so the
+  MTBF is an estimate (design review DR-46, integration notes).
 
 Hold
   Hold at FF must keep +5 ps on every path after routing in both modes, the
@@ -987,4 +993,10 @@ Hold
   picks the cell, so the cell is now chosen for 12 ps (5 ps plus that
   difference plus 2 ps), and each bit is timed again with its cell after the
   load split for the clock gates. The routed hold pass (the ECO stage)
-  repairs every other end under 10 ps.
+  repairs every other end under 10 ps, first under the ``func`` constraints
+  and then under the ``shift`` constraints. The kit's clock gates pass no
+  edge in the timer while their test enable is held at 1, so the flow's
+  shift sessions read copies of the sequential views without that
+  condition, and see the scan hops and chain heads behind the gates (run
+  r22: +3.8 ps at FF in ``shift`` before, +11.2 ps after). Run r23 kept
+  +11.2 ps at FF in both modes.
