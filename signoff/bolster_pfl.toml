@@ -11,3 +11,8 @@ vars = { CLOCK_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLOCK_PERIOD_PS = "1000" }
+
+# Hold at FF keeps 5 ps in both modes, as at the 1.2 GHz grade.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

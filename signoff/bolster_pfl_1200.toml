@@ -12,3 +12,13 @@ vars = { CLOCK_PERIOD_PS = "833" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLOCK_PERIOD_PS = "833" }
+
+# The grade's own bars: setup at SS keeps 15 ps on the sign-off's parasitics, so that the grade does not
+# stand on the router's noise, and hold at FF keeps 5 ps in both modes.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
