@@ -79,6 +79,14 @@ run of the same draw at commit 45ff869 left three, since one verdict that
 the proof could not settle within its time limit depends on the machine's
 load (verification notes, Coverage and mutants).
 
+The default draw holds no mutant of the ``NEUTRAL_EN`` logic. The mutant
+check alone with seeds 1 to 14 on the same RTL (commit 3e86e5d) drew two,
+both in the read of ``CONTROL`` (a constant bit of the read data inverted,
+and the read's case match stuck at 0), and the ``neutral_enable`` run
+caught both. Those draws caught 93% to 100%, and 80% to 100% in control
+logic; their 32 survivors are listed in the verification notes (section
+Speed grade 1.2 GHz).
+
 The layout picture is ``runs/r23_final.png``, drawn from this run's final
 DEF at 0.12 um a pixel.
 

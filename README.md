@@ -471,9 +471,9 @@ Open, none of them a missed target, so there is no `signoff/pending`:
 | `model/` | the Python reference model and the generator of the bench's cases |
 | `tb/` | the self-checking testbench, the hub model, the four-state reset, saturation and scan flush benches and the macro models |
 | `tests/cases/` | generated bench cases and bad inputs for the project's own checks |
-| `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
+| `constraints/` | SDC for modes `func` and `shift`, by clock and interface, with the functional period of each grade |
 | `flow/` | the frozen outline, macro slots and pins, the spare cell plan (`spares.toml`), and the floorplan, power grid, scan, placement with the spare islands, clock tree, routing, ECO, finishing, hand-off and chip-trial stages |
-| `scripts/` | the project's own checks (Vt mix, floorplan with port registers and spare islands, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record), the supply grid's records (drop by parts with drop maps, tracks under the grid) and the hand-off table of spare cells |
+| `scripts/` | the project's own checks (Vt mix, floorplan with port registers, synchronizers and spare islands, clock tree, bus plan and its plan, hold cells on the inputs, pin order, worst-path record with the stage groups), the supply grid's records (drop by parts with drop maps, tracks under the grid), the hand-off table of spare cells and the 1.2 GHz grade's design file |
 | `signoff/` | the sign-off configurations of the two grades and the part that they share, and the locked limits (a pending list stands here while a target is missed) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | the runs table and a record of each run that decided something |
