@@ -249,3 +249,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 7,275.3 placed
      - ``r23_release_3_0.rst``
+   * - r24
+     - 2d0b550
+     - release 3.0, clean ``make signoff`` with ``--release``: PASS at 1.0 and 1.2 GHz, every own step passed; GDS byte for byte that of r23
+     - +228.4 (1.0 ns), +61.4 (833 ps)
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 7,275.3 placed
+     - ``r24_release_3_0.rst``

@@ -22,8 +22,9 @@ the supply straps are hidden).
 Release 3.0 is signed off at both grades from one layout, built at 833 ps:
 `signoff/bolster_pfl.toml` at 1.0 GHz and `signoff/bolster_pfl_1200.toml`
 at 1.2 GHz, with every own check passing, in run r23 (which wrote both
-configurations' rows of `runs/signoff.csv`) and in the clean release run
-r24. Figures that rest on the SRAMs' typical-only timing views are
+configurations' rows of `runs/signoff.csv`) and in the clean `make signoff`
+of commit 2d0b550 under the sign-off command's release bars, run r24, whose
+GDS is byte for byte r23's. Figures that rest on the SRAMs' typical-only timing views are
 estimates.
 
 | target | required | 1.0 GHz | 1.2 GHz | run |
@@ -79,7 +80,7 @@ commit that adds its documents. The repository keeps no tags.
 | 1.3 | b695c5d | the commits after it, which add only documents | r12 |
 | 2.0 | 5f6f028 | the commits after it, which add only documents | r16 |
 | 2.1 | 1199e4e | the commits after it, which add only documents | r18 |
-| 3.0 | RELEASE_COMMIT | the commits after it, which add only documents | r24 |
+| 3.0 | 2d0b550 | the commits after it, which add only documents | r24 |
 
 Release 1.0 stays buildable from its commit: `make final` of a fresh
 checkout of 5bcf21e rebuilt its GDS byte for byte (see the r08 record), and
@@ -489,7 +490,7 @@ floorplan check, the scan flush on the placed netlist, each own check
 against its bad inputs, the `REGIONS` wrap bench with its bad case, and the
 bench of the 1.2 GHz grade (the sign-off command's bench at 0.833 ns, with
 the grade's design file, whose generator must stop on a file with two
-clocks). It takes about 13 minutes (12 minutes at commit 36243ef).
+clocks). It takes about 14 minutes (806 s at commit 2d0b550).
 `.ci/run` installs what it needs, among it the distribution's numpy and
 scipy, with which the grid's drop analysis solves its network.
 
@@ -506,7 +507,8 @@ plan, the count of hold cells on the inputs, the Vt mix, the floorplan check
 hand-off and chip-trial checks against their bad inputs, the tracks under
 the grid (`make grid-share`) and the `REGIONS` wrap bench. The constraints
 take the functional period from `CLOCK_PERIOD_PS` (1000 or 833 ps), which
-each grade's configuration sets.
+each grade's configuration sets. It takes about 85 minutes (5,085 s in
+r24), most of it in the two runs of the sign-off command.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs the design off. The synthesis, layout, simulation and
