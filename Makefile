@@ -167,6 +167,7 @@ own-checks-fail:
 	grep -q 'floorplan: utilization .* is above the ceiling of 40%' $(BAD_DIR)/ceiling.txt
 	$(MAKE) equivalence-copies-fail
 	$(MAKE) backend-checks-fail
+	$(MAKE) power-record-fails
 	$(MAKE) grid-checks-fail
 
 # WHOLE SIGN-OFF
@@ -181,7 +182,7 @@ GRADE_OUT := build/signoff/$(DESIGN)_1200
 GRADE_DESIGN := build/grade_1200/design.json
 CLEAN_DIRS += build/grade_1200
 # The steps that read a sign-off run, once for each grade, and the steps that read only the layout
-GRADE_STEPS := whole-signoff worst-paths ir-parts spare-power
+GRADE_STEPS := whole-signoff worst-paths ir-parts spare-power power-record
 LAYOUT_STEPS := reset-x scan-flush-final clock-tree bus-plan hold-count vt-mix-final floorplan-check \
     floorplan-check-final handoff-checks-fail chip-trial-checks-fail grid-share regions-wrap
 SIGNOFF_STEPS := $(GRADE_STEPS) $(LAYOUT_STEPS)

@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--max-per-bit", type=int, help="fail when an input bit carries more hold buffers")
+    parser.add_argument("--max-total", type=int, help="fail when the layout holds more hold buffers")
     parser.add_argument("--csv", help="every input bit with its repeaters and hold buffers")
     args = parser.parse_args()
 
@@ -82,6 +83,9 @@ def main():
             print(f"FAIL: {port} carries {bits[port][2]} hold buffers, more than {args.max_per_bit}")
         if len(over) > 20:
             print(f"FAIL: and {len(over) - 20} more input bits")
+    if args.max_total is not None and total > args.max_total:
+        print(f"FAIL: {total} hold buffers in the layout, more than {args.max_total}")
+        over.append("total")
     print("hold count " + ("failed" if over else "passed"))
     return 1 if over else 0
 

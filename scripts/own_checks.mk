@@ -44,12 +44,14 @@ bus-plan:
 # ahead. The count also gives the cells behind the input registers and in the whole layout.
 HOLD_COUNT_DEF ?= $(FINAL_DEF)
 HOLD_CELLS_PER_BIT ?= 4
+# The whole layout holds at most half of release 3.0's 4,326 hold cells (run r23).
+HOLD_CELLS_TOTAL ?= 2163
 
 hold-count:
 	test -s $(HOLD_COUNT_DEF)
 	mkdir -p $(OWN_CHECKS_DIR)
 	python3 scripts/hold_count.py --def $(HOLD_COUNT_DEF) $(BUS_PLAN_LEFS) --max-per-bit $(HOLD_CELLS_PER_BIT) \
-	    --csv $(OWN_CHECKS_DIR)/hold_count.csv | tee $(OWN_CHECKS_DIR)/hold_count.txt
+	    --max-total $(HOLD_CELLS_TOTAL) --csv $(OWN_CHECKS_DIR)/hold_count.csv | tee $(OWN_CHECKS_DIR)/hold_count.txt
 
 # BAD INPUTS
 # Each check must reject its case with its own finding, since a crash would also end in a non-zero status.
@@ -61,6 +63,9 @@ backend-checks-fail:
 	! python3 scripts/hold_count.py --def tests/cases/hold_count_two_cells.def $(BUS_PLAN_LEFS) --max-per-bit 1 \
 	    > $(OWN_CHECKS_DIR)/hold_count_bad.txt
 	grep -q '^FAIL: trk_valid carries 2 hold buffers, more than 1' $(OWN_CHECKS_DIR)/hold_count_bad.txt
+	! python3 scripts/hold_count.py --def tests/cases/hold_count_two_cells.def $(BUS_PLAN_LEFS) --max-total 1 \
+	    > $(OWN_CHECKS_DIR)/hold_total_bad.txt
+	grep -q '^FAIL: [0-9]* hold buffers in the layout, more than 1$$' $(OWN_CHECKS_DIR)/hold_total_bad.txt
 	! python3 scripts/clock_tree.py --slow tests/cases/clock_tree_late_port_slow.txt \
 	    --fast tests/cases/clock_tree_late_port_fast.txt > $(OWN_CHECKS_DIR)/clock_tree_bad.txt
 	grep -q '^FAIL: slow: port register unit.r5' $(OWN_CHECKS_DIR)/clock_tree_bad.txt
@@ -239,3 +244,60 @@ spare-power:
 	    $(SPARE_POWER_TABLE) | tee $(OWN_CHECKS_DIR)/spare_power.txt
 
 .PHONY: spare-power
+
+# POWER RECORD
+# The sign-off run's power by unit, clock network, inserted cell, threshold voltage and pipeline group, with
+# each hold cell under the stage whose DEF first holds it. This is a record for the run notes. It fails when it
+# cannot be made, or when its groups (scripts/power_groups.toml) do not take each instance once and add up to
+# the sign-off's power.
+POWER_RECORD_STAGES = --cts-def $(CTS_DIR)/$(DESIGN).def --route-def $(ROUTE_DIR)/$(DESIGN).def \
+    --eco-func-def $(ECO_DIR)/func/$(DESIGN).def --eco-def $(ECO_DIR)/$(DESIGN).def --final-def $(FINAL_DEF)
+
+power-record:
+	mkdir -p $(OWN_CHECKS_DIR)
+	python3 scripts/power_record.py --run $(SIGNOFF_OUT) $(POWER_RECORD_STAGES) \
+	    --out $(OWN_CHECKS_DIR)/power_record.txt --csv $(OWN_CHECKS_DIR)/power_record.csv
+
+# The record must pass its small case and reject each bad copy of it with its own finding: a table line cut
+# short, a report without power_mw, an empty activity file, a power_mw 5% above the table's sum, a cell that no
+# group takes, and a final DEF without one of the hold cells.
+POWER_RECORD_CASE := tests/cases/power_record
+POWER_RECORD_BAD = $(OWN_CHECKS_DIR)/power_record_bad
+POWER_RECORD_CASE_RUN = python3 scripts/power_record.py --cts-def $(POWER_RECORD_CASE)/cts.def \
+    --route-def $(POWER_RECORD_CASE)/route.def --eco-func-def $(POWER_RECORD_CASE)/eco_func.def \
+    --eco-def $(POWER_RECORD_CASE)/eco.def --out $(POWER_RECORD_BAD)/record.txt --csv $(POWER_RECORD_BAD)/record.csv
+
+power-record-fails:
+	rm -rf $(POWER_RECORD_BAD)
+	mkdir -p $(POWER_RECORD_BAD)
+	$(POWER_RECORD_CASE_RUN) --run $(POWER_RECORD_CASE)/run --final-def $(POWER_RECORD_CASE)/final.def \
+	    > $(POWER_RECORD_BAD)/good.txt
+	grep -q '^all hold cells  *5 ' $(POWER_RECORD_BAD)/good.txt
+	grep -q '^PASS: ' $(POWER_RECORD_BAD)/good.txt
+	grep -q '^clock,register clock pins (estimate),2,,,,0.000428333,' $(POWER_RECORD_BAD)/record.csv
+	for case in cut_line no_power empty_activity high_power stray_cell; do \
+	    cp -r $(POWER_RECORD_CASE)/run $(POWER_RECORD_BAD)/$$case || exit 1; \
+	done
+	sed -i '5s/\t[^\t]*\t[^\t]*$$//' $(POWER_RECORD_BAD)/cut_line/power/instances.tsv
+	sed -i '/"power_mw"/d' $(POWER_RECORD_BAD)/no_power/report.json
+	: > $(POWER_RECORD_BAD)/empty_activity/activity/activity.tcl
+	sed -i 's/"power_mw": 2.1324018,/"power_mw": 2.239,/' $(POWER_RECORD_BAD)/high_power/report.json
+	printf 'stray_cell_1\tBUFx2_ASAP7_75t_R\t0\t0\t0\t0\n' >> $(POWER_RECORD_BAD)/stray_cell/power/instances.tsv
+	for case in cut_line no_power empty_activity high_power stray_cell; do \
+	    ! $(POWER_RECORD_CASE_RUN) --run $(POWER_RECORD_BAD)/$$case --final-def $(POWER_RECORD_CASE)/final.def \
+	        > $(POWER_RECORD_BAD)/$$case.txt || exit 1; \
+	done
+	grep -q '^FAIL: .*/cut_line/power/instances.tsv line 5 cannot be parsed' $(POWER_RECORD_BAD)/cut_line.txt
+	grep -q '^FAIL: .*/no_power/report.json has no figure power_mw$$' $(POWER_RECORD_BAD)/no_power.txt
+	grep -q '^FAIL: activity .*/empty_activity/activity/activity.tcl is empty$$' $(POWER_RECORD_BAD)/empty_activity.txt
+	grep -q "^FAIL: the groups sum to 2.132 mW, -4.76% off the sign-off's power_mw 2.239$$" \
+	    $(POWER_RECORD_BAD)/high_power.txt
+	grep -q '^FAIL: 1 instances fall in no group$$' $(POWER_RECORD_BAD)/stray_cell.txt
+	grep -q '^no group took stray_cell_N: 1 instances, first stray_cell_1$$' $(POWER_RECORD_BAD)/stray_cell.txt
+	sed '/ hold3 /d' $(POWER_RECORD_CASE)/final.def > $(POWER_RECORD_BAD)/final_without_hold3.def
+	! $(POWER_RECORD_CASE_RUN) --run $(POWER_RECORD_CASE)/run --final-def $(POWER_RECORD_BAD)/final_without_hold3.def \
+	    > $(POWER_RECORD_BAD)/hold_missing.txt
+	grep -q '^FAIL: the final DEF and the power table differ in 1 hold cells, first hold3$$' \
+	    $(POWER_RECORD_BAD)/hold_missing.txt
+
+.PHONY: power-record power-record-fails
