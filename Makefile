@@ -204,7 +204,8 @@ whole-signoff: $(GRADE_DESIGN)
 	signoff run -j 8 $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 scan-flush-final:
-	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_FLUSH_DIR=build/scan_flush_final
+	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_FLUSH_DIR=build/scan_flush_final \
+	    SCAN_CHAIN_RECORD=$(CTS_DIR)/scan_chains.txt
 
 vt-mix-final:
 	python3 scripts/vt_mix.py $(FINAL_DIR)/$(DESIGN).v --spare-prefix $(SPARE_PREFIX)

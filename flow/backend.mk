@@ -42,7 +42,11 @@ export PORT_REGISTER_LIMIT := 41  # ps
 # +27 to +43 ps at a margin of 10, with and without spare islands, and +74 ps at 45 for 68 more cells (trials
 # in the run r13 record).
 export SETUP_MARGIN := 45  # ps
-export HOLD_MARGIN := 12  # ps
+# Hold is repaired on estimated wires only where it fails. The estimate after the tree moves by several ps
+# once routed, and on global routes the fast corner read 9 ps worse than on the routed wires (run r24:
+# +0.4 against +9.6 ps on one netlist), so a margin there buys cells that the routed layout does not
+# need. The routed hold stage pads to its own target on extracted wires.
+export HOLD_MARGIN := 0  # ps
 # Hold repair may also use the delay cells, which synthesis and the other repairs leave alone. One of them
 # closes what took two or three buffers.
 export HOLD_DELAY_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
@@ -74,11 +78,12 @@ export SCAN_IN_HOLD_MARGIN := 35  # ps
 export SCAN_IN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
 # ENGINEERING CHANGES
-# Ends below these targets are repaired (ps), on the parasitics of ECO_SPEF_DIR where it is given. Hold
-# on paths from the ports reads about 5 ps worse at sign-off than on the flow's extraction (ft_in bits,
-# 1.2 GHz trial), so the hold target keeps 5 ps at sign-off.
+# Ends below these targets are repaired (ps), on the parasitics of ECO_SPEF_DIR where it is given. The
+# sign-off's hold at FF read 0.9 ps below the flow's own extraction after this stage (run r23: +11.2
+# against +12.1 ps), and the flow's timer on the sign-off's parasitics 0.7 ps above it (+10.5 ps), so a
+# target of 7 ps keeps the goal of 5 ps with about a picosecond to spare.
 export ECO_SETUP_TARGET ?= 0
-export ECO_HOLD_TARGET ?= 10
+export ECO_HOLD_TARGET ?= 7
 export ECO_SPEF_DIR ?=
 
 # ROUTING
@@ -109,7 +114,7 @@ CLEAN_DIRS += $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(SHIFT_LIB_DIR)
 
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACE_ODB) flow/cts.tcl flow/port_registers.tcl flow/scan_hold.tcl $(BACKEND_COMMON)
+$(CTS_ODB): $(PLACE_ODB) flow/cts.tcl flow/port_registers.tcl flow/scan_restitch.tcl flow/scan_hold.tcl $(BACKEND_COMMON)
 	rm -rf $(CTS_DIR)
 	mkdir -p $(CTS_DIR)
 	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log

@@ -443,6 +443,8 @@ foreach net [$block getNets] {
 }
 puts "cts: $trunks trunk nets take the clock_trunk rule"
 
+source $flow_dir/scan_restitch.tcl
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the mean arrival at the registers.
 read_sdc $::env(FUNC_SDC)

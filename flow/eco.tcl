@@ -51,7 +51,7 @@ proc cell_state {block} {
 }
 
 # A target above 0 makes the stage repair ends that meet timing narrowly. Hold is repaired up to its target
-# alone, since a margin of HOLD_MARGIN there pads every end that routing left between the two.
+# alone.
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_short [expr {$setup < $setup_target}]

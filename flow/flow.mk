@@ -48,6 +48,9 @@ export SCAN_TWINS := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export SCAN_SYNC_FIRST_PATTERN := *sync*meta*
 export SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT := 24  # SE pins on one leaf buffer
+# Once the tree stands, the chains are stitched again leaf by leaf, along bands of this height.
+export SCAN_LEAF_BAND := 20  # um
+export SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_R
 
 # PLACEMENT
 export PLACE_DENSITY := 0.60

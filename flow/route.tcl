@@ -30,13 +30,12 @@ estimate_parasitics -global_routing
 report_stage_timing "global route" $report_file
 
 # REPAIR ON GLOBAL ROUTES
+# Hold waits for the extracted wires of the routed hold stage, because the fast corner reads several ps
+# worse on global routes than once routed.
 set started [clock seconds]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 report_congestion $out_dir/congestion_repaired.rpt $report_file

@@ -81,7 +81,7 @@ proc output_net {block inst} {
 # STITCHING
 # The scan outputs were tied low in synthesis: their drivers go, and a buffer from the last flop
 # of each chain takes the port.
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 set record [open $::env(PLACE_DIR)/scan_chains.txt w]
 puts $record [format "%-6s %-12s %-12s %6s %10s  %s" chain input output flops length_um "first ... last"]
 set orders {}
