@@ -86,6 +86,14 @@ export ECO_SETUP_TARGET ?= 0
 export ECO_HOLD_TARGET ?= 7
 export ECO_SPEF_DIR ?=
 
+# POWER RECOVERY
+# Cells of the low threshold on data paths go to the regular one while setup at SS at 833 ps keeps the
+# target on the flow's extraction. The sign-off read setup 3 to 6 ps better than the flow (runs r24 and
+# r27), so 25 ps keeps the grade's goal of 15 ps with room. The steps are the slack over the target that
+# each round asks of a cell's own paths.
+export RECOVER_SETUP_TARGET := 25  # ps
+export RECOVER_STEPS := 80 40 20 10  # ps
+
 # ROUTING
 export ROUTING_ADJUSTMENT := 0.25
 export ROUTE_SEED := 7
@@ -105,12 +113,15 @@ CTS_FUNC_ODB := $(CTS_DIR)/$(DESIGN)_func.odb
 CTS_ODB := $(CTS_DIR)/$(DESIGN).odb
 ROUTE_ODB := $(ROUTE_DIR)/$(DESIGN).odb
 ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
+RECOVER_DIR := build/recover
+RECOVER_ODB := $(RECOVER_DIR)/$(DESIGN).odb
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-export CTS_FUNC_ODB CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR CTS_ODB ROUTE_ODB ECO_ODB FINAL_ODB FINAL_DEF FINAL_GDS
+export CTS_FUNC_ODB CTS_DIR ROUTE_DIR ECO_DIR RECOVER_DIR FINAL_DIR CTS_ODB ROUTE_ODB ECO_ODB RECOVER_ODB FINAL_ODB \
+    FINAL_DEF FINAL_GDS
 BACKEND_COMMON := flow/corners.tcl flow/backend.mk $(CONSTRAINTS)
-CLEAN_DIRS += $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(SHIFT_LIB_DIR)
+CLEAN_DIRS += $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(RECOVER_DIR) $(FINAL_DIR) $(SHIFT_LIB_DIR)
 
 cts: $(CTS_ODB)
 
@@ -143,9 +154,16 @@ $(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl $(BACKEND_COMMON)
 	$(SHIFT_VIEWS) ECO_SDC=$(SHIFT_SDC) ECO_START_ODB=$(ECO_FUNC_ODB) ECO_PASS_DIR=$(ECO_DIR)/shift ECO_PASS_ODB=$(ECO_ODB) \
 	    /usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/shift/eco.log
 
+recover: $(RECOVER_ODB)
+
+$(RECOVER_ODB): $(ECO_ODB) flow/recover.tcl $(BACKEND_COMMON)
+	rm -rf $(RECOVER_DIR)
+	mkdir -p $(RECOVER_DIR)
+	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/recover.tcl 2>&1 | tee $(RECOVER_DIR)/recover.log
+
 final: $(FINAL_GDS)
 
-$(FINAL_ODB): $(ECO_ODB) flow/finish.tcl $(BACKEND_COMMON)
+$(FINAL_ODB): $(RECOVER_ODB) flow/finish.tcl $(BACKEND_COMMON)
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
 	/usr/bin/time -f '%e s wall, %M kB peak' $(PNR) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log
@@ -169,4 +187,4 @@ backend-signoff-layout: $(FINAL_GDS)
 backend-signoff: $(FINAL_GDS)
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml --out build/signoff/backend_full
 
-.PHONY: cts route eco final backend-signoff-timing backend-signoff-layout backend-signoff
+.PHONY: cts route eco recover final backend-signoff-timing backend-signoff-layout backend-signoff

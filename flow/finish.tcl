@@ -2,7 +2,7 @@ set flow_dir [file dirname [info script]]
 set out_dir $::env(FINAL_DIR)
 set report_file $out_dir/final.rpt
 source $flow_dir/corners.tcl
-read_db $::env(ECO_ODB)
+read_db $::env(RECOVER_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
