@@ -16,3 +16,14 @@ vars = { CLOCK_PERIOD_PS = "1000" }
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
+
+# Power recovery: the logic (all but the SRAMs) draws at least 10% less than release 3.0's 27.2 mW (run r23),
+# and leakage stays within release 3.0's 2.09 mW.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.5
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.09

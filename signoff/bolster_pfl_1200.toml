@@ -22,3 +22,14 @@ min = 0.015
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
+
+# Power recovery: the logic (all but the SRAMs) draws at least 10% less than release 3.0's 32.8 mW (run r23),
+# and leakage stays within release 3.0's 2.09 mW.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 29.5
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.09
