@@ -428,8 +428,9 @@ corners (run r07), where output hold needs their clock-to-output and the
 output budgets keep over 300 ps of setup slack.
 
 Full scan uses 8 chains of muxed scan flops, stitched by location after the
-first global placement. The ASAP7 scan flops have only an inverted output, so
-the chains invert. Mode ``shift`` holds ``scan_en`` high and shifts at
+first global placement and stitched again leaf by leaf once the clock tree
+stands (section Power recovery), so that a scan hop rarely crosses leaves.
+The ASAP7 scan flops have only an inverted output, so the chains invert. Mode ``shift`` holds ``scan_en`` high and shifts at
 100 MHz.
 
 Reset
@@ -993,10 +994,148 @@ Hold
   picks the cell, so the cell is now chosen for 12 ps (5 ps plus that
   difference plus 2 ps), and each bit is timed again with its cell after the
   load split for the clock gates. The routed hold pass (the ECO stage)
-  repairs every other end under 10 ps, first under the ``func`` constraints
-  and then under the ``shift`` constraints. The kit's clock gates pass no
+  repaired every other end under 10 ps in release 3.0 (7 ps from release
+  3.1, section Power recovery), first under the ``func`` constraints and
+  then under the ``shift`` constraints. The kit's clock gates pass no
   edge in the timer while their test enable is held at 1, so the flow's
   shift sessions read copies of the sequential views without that
   condition, and see the scan hops and chain heads behind the gates (run
   r22: +3.8 ps at FF in ``shift`` before, +11.2 ps after). Run r23 kept
   +11.2 ps at FF in both modes.
+
+Power recovery
+--------------
+
+Release 3.1 takes back logic power at both grades on the same function,
+outline, macro slots, pins and pin order as release 3.0. The goals are the
+logic power (``power_mw - macro_power_mw``) at least 10% under release
+3.0's, at most 24.5 mW at 1.0 GHz and 29.5 mW at 1.2 GHz, leakage within
+2.09 mW, at most half of release 3.0's hold cells with hold at FF at least
++5 ps in both modes, and setup at SS at 0.833 ns at least +15 ps, all on
+the sign-off's figures.
+
+Where the power goes
+  The power record of release 3.0 (run r25) splits the logic's 27.27 mW at
+  1.0 GHz (32.73 mW at 1.2 GHz) as follows.
+
+  =========================================  ========  ========
+  part                                       1.0 GHz   1.2 GHz
+  =========================================  ========  ========
+  register clock pins (estimate)             7.53      9.04
+  registers' data, outputs and leakage       4.95      5.94
+  clock tree and its 173 gates               5.33      6.40
+  repair buffers of placement and timing     2.45      2.94
+  hold cells (4,326)                         0.36      0.43
+  other logic                                6.65      7.98
+  =========================================  ========  ========
+
+  The clock gates of every group that carries the region's tracks and
+  clusters are open in 97% of cycles, those of the groups loaded once a
+  region in 12.4%, and the SRAMs are enabled in 96.6% of cycles. At the
+  full region rate the registers are clocked because their data is used,
+  so neither a memory's clock gate nor more register gating has cycles to
+  take. A gate on a memory's clock would take at most the 3.4% of cycles
+  without an access, about 1.5 mW of the memories' 45.3 mW, which the logic
+  goal does not count, so no memory is gated. Leakage in the
+  cells is 0.025 mW of the 2.09 mW, so the threshold matters for its
+  dynamic part only.
+
+Measures
+  Each was weighed on the record before a change, and tried in a run of its
+  own (runs r26 to r28). Savings are at 1.0 GHz and 1.2 GHz.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - measure
+       - expected
+       - measured
+       - decision
+     * - scan chains stitched by clock leaf, hold repaired once on routed
+         wires to 7 ps
+       - most of the 3,190 scan hold cells, about 0.3 mW
+       - 3,949 to 697 repair hold cells, 0.11 and 0.13 mW
+       - taken (run r26)
+     * - data-path LVT cells to RVT by slack after the hold stage
+       - at most 0.50 mW (every cell swapped)
+       - 0.20 and 0.24 mW, setup +30.8 ps at 0.833 ns
+       - taken (run r27)
+     * - RVT clock tree, setup margin 25 ps
+       - at most 0.20 mW
+       - 0.18 mW more, a port register 42.5 ps off
+       - not taken (run r28)
+     * - one size down on buffers and flops
+       - at most 0.14 mW
+       - not run
+       - not taken, too small for the rerouting that it needs
+     * - neutral delay as indexed storage (column sums)
+       - about 1.2 mW
+       - not run
+       - not in this release (below)
+
+Hold at its cause
+  Of release 3.0's 3,949 repair hold cells, 3,190 drove scan inputs. The
+  placement stitches the chains along rows, so neighbours in a chain often
+  hang on different leaves of the tree, whose arrivals at FF spread over
+  33 ps, while a hop within a leaf has the flop's clock-to-output (about
+  20 ps at FF) and the scan input's negative hold time (about -6 ps) in
+  hand. Once the tree stands, the chains are stitched again: the flops of
+  each leaf net follow each other (nearest first), the leaves follow a
+  snake of 20 um bands by their centres, and the snake is cut into eight
+  chains of 1,126 flops, none ending on a synchronizer's first stage. Only
+  the 585 hops between leaves can still need a cell. The hops add 1,560 um
+  of scan wire (17,935 to 19,494 um), which the flops' outputs drive, and
+  cost about 0.09 mW at 1.0 GHz.
+
+  The placement-stage repairs padded every end to 12 ps on estimated wires,
+  and the global-route repair did so again on an estimate that read hold at
+  FF 9 ps worse than the routed wires (run r24: +0.4 against +9.6 ps on the
+  same netlist). Hold is now repaired on estimated wires only where it
+  fails, not on global routes, and the routed hold stage pads to 7 ps on
+  the flow's extraction. The sign-off's hold at FF read 0.9 ps under the
+  flow's extraction in run r23 and 0.1 ps under it in run r26 (+9.8 against
+  +9.9 ps), so 7 ps keeps the goal of 5 ps. The input pins' cells (377,
+  chosen for 12 ps at the clock tree stage) stay as they were.
+
+Threshold recovery
+  After the routed hold stage, LVT cells off the clock tree take their RVT
+  twins, which share footprint, pins and wires, so no net is routed again.
+  The cells are taken in rounds by the setup slack at SS at 833 ps of
+  their own paths (80, 40, 20 and 10 ps over the target), and every path
+  that falls under the target gives the low threshold back to the round's
+  cells on it. The target is 25 ps in the flow's timer, which the sign-off
+  read 5.8 ps better (run r27: +30.8 ps), against the goal of 15 ps. The
+  slower cells only add to hold, and the clock tree and its gates keep
+  their cells, so the skew that hold was repaired for stays. A driver that
+  breaks a slew or load limit would go back too (none did).
+
+The clock tree
+  The tree's own LVT cells swapped to RVT on release 3.0's layout showed
+  0.20 mW with timing left aside, but a tree built of RVT buffers (run r28)
+  had slower edges, whose internal power at the leaves and gates took back
+  more than the buffers saved, and a spread at SS of 73 ps against 57 ps,
+  which doubled the hold cells and put a port register outside the 41 ps
+  window. The leaves keep 24 sinks and 40 um, since fewer, larger buffers
+  draw about the same internal power for the same load.
+
+The RTL
+  The largest register group by power is the column sums' neutral delay
+  (760 flops, 1.34 mW at 1.0 GHz), a shift register that moves every
+  result through up to 19 stages while the neutral gate is open. Storage
+  indexed by a write pointer that advances on the same gate, read at
+  ``(pointer - 1 - position) mod 19``, gives the same value at every read
+  and would clock each entry once in 19 cycles, for about 1.2 mW. It
+  changes a frozen unit's storage and reset behaviour, needs the review
+  and the proof that every output stays the same in every cycle, and even
+  with it the logic would stand near 25.7 mW at 1.0 GHz, over the goal. It
+  is not in this release. No other register group holds data that no
+  output uses at the workload's rate.
+
+Outcome
+  With the measures taken, the logic draws 1.1% less at both grades, so
+  the logic power goals are not met and stand in ``signoff/pending`` with
+  their best figures and this cause. Two thirds of the logic's power is
+  register clock pins, register data and the tree at gates open in 97% of
+  cycles, which only fewer registers or fewer toggles per region would
+  lower. The hold cells fall to a quarter, leakage to 2.08 mW, and every
+  other figure of release 3.0 holds.

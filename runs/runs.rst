@@ -259,3 +259,43 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 7,275.3 placed
      - ``r24_release_3_0.rst``
+   * - r25
+     - 2d0b550 (run r24's build)
+     - power record of release 3.0 at both grades: logic 27.27 and 32.73 mW, 4,326 hold cells, gates open 97% at full rate
+     - +228.4 (1.0 ns), +61.4 (833 ps)
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 7,275.3 placed
+     - ``r25_power_record_3_0.rst``
+   * - r26
+     - 93ac9f7
+     - GDS from r24's placement, sign-off power and slack: scan chains by clock leaf and hold repaired once on routed wires, 1,074 hold cells, logic 27.16 mW
+     - +228.6 (1.0 ns), +61.6 (833 ps)
+     - 0
+     - +9.8
+     - 0
+     - not run
+     - not measured
+     - ``r26_hold_at_cause.rst``
+   * - r27
+     - 809df55
+     - r26 with the threshold recovery: 8,597 cells to RVT, logic 26.96 and 32.36 mW
+     - +197.8 (1.0 ns), +30.8 (833 ps)
+     - 0
+     - +9.8
+     - 0
+     - not run
+     - not measured
+     - ``r27_threshold_recovery.rst``
+   * - r28
+     - 809df55 with RVT tree buffers and a 25 ps setup margin
+     - GDS from r24's placement, sign-off power and slack: RVT clock tree, 0.18 mW more than r27 and a port register 42.5 ps off, not taken
+     - +193.0 (1.0 ns), +26.0 (833 ps)
+     - 0
+     - +8.7
+     - 0
+     - not run
+     - not measured
+     - ``r28_rvt_clock_tree.rst``
