@@ -299,3 +299,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - not run
      - not measured
      - ``r28_rvt_clock_tree.rst``
+   * - r29
+     - f13d5b9, with the goal rows in ``tb/pending``
+     - release 3.1, clean ``make signoff`` with ``--record``: OPEN at both grades with only the logic power goal open; every own step but the bus plan passed, which passed with its top-level legs updated
+     - +197.8 (1.0 ns), +30.8 (833 ps)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,062.5 placed
+     - ``r29_release_3_1.rst``
