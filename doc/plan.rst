@@ -1133,8 +1133,8 @@ The RTL
 
 Outcome
   With the measures taken, the logic draws 1.1% less at both grades, so
-  the logic power goals are not met and stand in ``signoff/pending`` with
-  their best figures and this cause. Two thirds of the logic's power is
+  the logic power goals are not met. They stand in ``tb/pending``, the
+  project's one list of open items, with their best figures and this cause. Two thirds of the logic's power is
   register clock pins, register data and the tree at gates open in 97% of
   cycles, which only fewer registers or fewer toggles per region would
   lower. The hold cells fall to a quarter, leakage to 2.08 mW, and every
