@@ -74,9 +74,7 @@ define shift_libs
 	done
 endef
 export SCAN_IN_PORTS := scan_in[*]
-# A chain head read 8 ps less at sign-off than in the flow once the chains were stitched by leaf (trial r31:
-# +3.6 against +11.7 ps at FF), so the heads keep 10 ps more than before.
-export SCAN_IN_HOLD_MARGIN := 45  # ps
+export SCAN_IN_HOLD_MARGIN := 35  # ps
 export SCAN_IN_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
 # ENGINEERING CHANGES
