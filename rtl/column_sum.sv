@@ -150,17 +150,12 @@ module column_sum
   end
 
   // NEUTRAL DELAY
-  // The results are stored on every cycle from a region's test until its last
-  // result has reached the assembly. Each goes into the entry after the last
-  // one written, so that only one entry is clocked a cycle.
-  localparam int NEUTRAL_DEPTH = NEUTRAL_SPAN + 1;
-
+  // The results shift on every cycle from a region's test until its last
+  // result has reached the assembly.
   logic [4:0] neutral_busy;
-  logic       neutral_active;
   logic       neutral_clk;
-  logic [4:0] neutral_write;
   neutral_result_t tested;
-  neutral_result_t [NEUTRAL_DEPTH-1:0] neutral_store;
+  neutral_result_t [NEUTRAL_SPAN:0] neutral_delay;
 
   assign tested = '{pass: delay_valid && delay_positive && delay_difference > resolution_copy && neutral_enable_copy,
                     energy: delay_difference,
@@ -176,55 +171,29 @@ module column_sum
     end
   end
 
-  assign neutral_active = token[DELAY_STAGE].valid || neutral_busy != '0 || rst;
-
   clock_gate neutral_gate (
     .clk       (clk),
-    .enable    (neutral_active),
+    .enable    (token[DELAY_STAGE].valid || neutral_busy != '0 || rst),
     .scan_en   (scan_en),
     .gated_clk (neutral_clk)
   );
 
   always_ff @(posedge neutral_clk) begin
-    if (rst || neutral_write == 5'(NEUTRAL_DEPTH - 1)) begin
-      neutral_write <= '0;
-    end else begin
-      neutral_write <= neutral_write + 1'b1;
-    end
+    neutral_delay <= {neutral_delay[NEUTRAL_SPAN-1:0], tested};
   end
 
-  for (genvar entry = 0; entry < NEUTRAL_DEPTH; entry++) begin : entries
-    logic entry_clk;
-
-    clock_gate entry_gate (
-      .clk       (clk),
-      .enable    (neutral_active && (neutral_write == 5'(entry) || rst)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      neutral_store[entry] <= tested;
-    end
-  end
-
-  // Delay position p is the result stored p + 1 active edges ago. With one
-  // column the two lanes of an output beat were tested on successive cycles
-  // of a 16-cycle link phase, so each lane reads where its cluster stands.
+  // With one column the two lanes of an output beat were tested on
+  // successive cycles of a 16-cycle link phase, so each lane taps the delay
+  // where its cluster stands.
   for (genvar lane = 0; lane < LANES_PER_COLUMN; lane++) begin : lanes
-    logic [4:0] position;
-    logic [5:0] back;
-    logic [4:0] index;
-
     if (LANES_PER_COLUMN == 1) begin : fixed
-      assign position = 5'(NEUTRAL_SPAN);
+      assign neutral[lane] = neutral_delay[NEUTRAL_SPAN];
     end else begin : tapped
-      assign position = 5'(NEUTRAL_SPAN - lane) - 5'(neutral_beat);
-    end
+      logic [4:0] position;
 
-    assign back = 6'(neutral_write) + 6'(NEUTRAL_DEPTH - 1) - 6'(position);
-    assign index = (back >= 6'(NEUTRAL_DEPTH)) ? 5'(back - 6'(NEUTRAL_DEPTH)) : 5'(back);
-    assign neutral[lane] = neutral_store[index];
+      assign position = 5'(NEUTRAL_SPAN - lane) - 5'(neutral_beat);
+      assign neutral[lane] = neutral_delay[position];
+    end
   end
 
 endmodule
