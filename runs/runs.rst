@@ -309,3 +309,33 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 7,062.5 placed
      - ``r29_release_3_1.rst``
+   * - r30
+     - 0686cce
+     - release 3.1, clean ``make signoff``: OPEN at both grades with only the logic power goal open, record 21 of 21, every own step passed; GDS byte for byte that of r29
+     - +197.8 (1.0 ns), +30.8 (833 ps)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,062.5 placed
+     - ``r30_release_3_1.rst``
+   * - r31
+     - 0686cce with the indexed neutral storage
+     - trial, GDS from synthesis, sign-off power and slack: 1.68 and 2.02 mW less (logic 25.28 and 30.34 mW), hold at FF in shift +3.6 ps at a chain head
+     - +196.5 (1.0 ns), +29.5 (833 ps)
+     - 0
+     - +3.6
+     - 0
+     - not run
+     - not measured
+     - ``r31_neutral_store_trial.rst``
+   * - r32
+     - 9c4f4a0
+     - candidate with the indexed storage: GDS, then stopped in the hand-off's chip-level trial (two end-of-line keep-out markers on ``trk_data[18]``); not taken
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - ``r32_neutral_store_candidate.rst``
