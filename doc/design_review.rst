@@ -681,3 +681,99 @@ below are its findings.
        about 75 ps.
      - The section marks them as estimates and gives the sensitivity.
      - none until SS views of the memories exist
+
+Power recovery
+--------------
+
+The plan's section Power recovery was reviewed with its RTL change, the
+column sums' neutral delay as indexed storage, from the requirements, the
+plan and the changed RTL, by working concrete cases through it: a gated
+register read on the cycle its gate opens, gaps of one cycle and idle gaps,
+back-to-back regions, the first region after reset, resets of 4 and of 40
+edges in mid-traffic, scan shift through the new gates, hold at FF after the
+hold repair changes, and four-state values after reset. The review ran the
+old and the new column side by side (50 runs of 50,000 edges, both column
+counts), the whole block old against new with every output compared at
+every edge from a four-state power-up (50 runs, 55,791 regions, 2,533
+resets, and a directed sweep of reset lengths and positions), and a
+k-induction proof for two columns that every read of a result written after
+the last reset is equal and that the write index stays at 18 or below. No
+output differed in any cycle, and a copy that reads one entry too far back
+failed each of the three. The proof for one column did not finish in its
+limit, so that build rests on simulation. The change was taken back before
+release 3.1 (runs r31 and r32), so each row's fix is for the release that
+takes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-52
+     - high
+     - Trial r31 read hold at FF in ``shift`` at +3.6 ps on the head of
+       chain 4 (``scan_in[4]``), under the goal of 5 ps, where the flow's
+       timer read +11.7 ps. The chain heads' buffers are fixed at the clock
+       tree stage, so the routed hold stage cannot make up a later gap, and
+       the 8 ps gap is not explained, while runs r26 and r27 agreed within
+       0.9 ps.
+     - Build the candidate with the heads' 45 ps margin and run the whole
+       sign-off at both grades, and find the cause of the gap before
+       relying on the margin.
+     - the whole sign-off's hold in ``shift`` at both grades (run r32
+       stopped before it)
+   * - DR-53
+     - medium
+     - The trial ran only the design, bench, power and slack checks. The
+       scan flush through the 38 new gates, the four-state reset run, the
+       floorplan and clock checks, equivalence, coverage, mutants, drop, DRC
+       and LVS were not run on its layout. Its hold cells rose from 1,074 to
+       1,576, about 190 of them on ``ft_out`` bits whose output hold the
+       sign-off reads at +40.7 ps.
+     - Take the change only through a whole ``make signoff``, and find why
+       the routed hold stage pads those outputs.
+     - the next release run
+   * - DR-54
+     - medium
+     - ``scripts/bus_plan.toml`` names ``neutral_delay`` stages 1 to 3 as
+       buses and stage 1 as a sink in five places, so the bus plan would fail
+       on the new storage, and the tested result's fan-out to 19 entries and
+       the read multiplexer have no entries.
+     - Replace those entries with the storage's buses when the change is
+       taken, and regenerate the document.
+     - the bus plan check on the final layout
+   * - DR-55
+     - low
+     - A scan load can leave the write index at 19 to 31. Writes then land
+       in no entry until it counts up to 31 and wraps (13 output beats
+       differed after a load of 19 in the review's run).
+     - Wrap at 18 or above, which changes no output in any reachable state,
+       and say that a reset must follow scan.
+     - the review's scan-loaded index run
+   * - DR-56
+     - low
+     - The reset term in the 19 entries' enables changes no output, at
+       power-up either, and with the gate term it gives mutants that no test
+       can kill.
+     - Drop the reset term from the entries' enables, keep the gate term,
+       which saves clock power, and list both as equivalent mutants.
+     - the mutant check
+   * - DR-57
+     - low
+     - The section gave the read positions as 10 to 18. With
+       ``LINK_COLUMNS`` = 2 each column has one lane, which always reads
+       position 18, the entry that the same edge writes. With one column
+       there are 27 entries and positions 18 to 26.
+     - The section says so.
+     - the review's side-by-side runs of both column counts
+   * - DR-58
+     - low
+     - The read path gains a 19 to 1 multiplexer before the wire to the
+       assembly, and the worst-path record's column sum group no longer
+       covers it.
+     - Add a group for the neutral read to the worst-path record.
+     - the worst-path record at 0.833 ns

@@ -1042,7 +1042,7 @@ Where the power goes
 
 Measures
   Each was weighed on the record before a change, and tried in a run of its
-  own (runs r26 to r28). Savings are at 1.0 GHz and 1.2 GHz.
+  own (runs r26 to r28 and r31). Savings are at 1.0 GHz and 1.2 GHz.
 
   .. list-table::
      :header-rows: 1
@@ -1070,8 +1070,9 @@ Measures
        - not taken, too small for the rerouting that it needs
      * - neutral delay as indexed storage (column sums)
        - about 1.2 mW
-       - not run
-       - not in this release (below)
+       - 1.68 and 2.02 mW (trial r31)
+       - not in this release: its candidate failed the chip-level trial
+         (run r32)
 
 Hold at its cause
   Of release 3.0's 3,949 repair hold cells, 3,190 drove scan inputs. The
@@ -1120,22 +1121,48 @@ The clock tree
 
 The RTL
   The largest register group by power is the column sums' neutral delay
-  (760 flops, 1.34 mW at 1.0 GHz), a shift register that moves every
-  result through up to 19 stages while the neutral gate is open. Storage
-  indexed by a write pointer that advances on the same gate, read at
-  ``(pointer - 1 - position) mod 19``, gives the same value at every read
-  and would clock each entry once in 19 cycles, for about 1.2 mW. It
-  changes a frozen unit's storage and reset behaviour, needs the review
-  and the proof that every output stays the same in every cycle, and even
-  with it the logic would stand near 25.7 mW at 1.0 GHz, over the goal. It
-  is not in this release. No other register group holds data that no
-  output uses at the workload's rate.
+  (760 flops, 1.34 mW at 1.0 GHz, run r25), a shift register of 19
+  positions of 20 bits in each column, which moves every result one
+  position on every edge of its gate (``neutral_gate``, open in 97.5% of
+  cycles). With ``LINK_COLUMNS`` = 2 each column has one lane, which reads
+  position 18 (with one column, ``p = NEUTRAL_SPAN - lane - neutral_beat``,
+  18 to 26 of 27). The change tried was 19 entries, each behind a
+  clock gate of its own, and a write index that steps on every edge of
+  ``neutral_gate``, from 0 to 18 and back to 0, and is cleared by reset.
+  On each such edge the tested result goes into the entry of the index, so
+  that position ``p`` of the shift register is always the entry written
+  ``p + 1`` gated edges before, and a lane reads entry
+  ``(index - 1 - p) mod 19``. The gate's enable, the results and the
+  positions are unchanged, so every read that the assembly makes returns
+  the value that the shift register gave, whenever the gate opens or
+  closes. The entries differ from the shift register only in what they
+  hold from before a reset, when reset writes every entry at once: the
+  assembly reads them only while its product token is valid, and its
+  output clears on every other edge, so no output changes in any cycle.
+
+  The entries' gates are open in 5.4% of cycles. In trial r31 the logic
+  drew 25.28 mW at 1.0 GHz and 30.34 mW at 1.2 GHz (7.3% under release
+  3.0), setup at SS at 0.833 ns was +29.5 ps, and hold at FF +7.1 ps in
+  ``func`` but +3.6 ps in ``shift`` at a chain head, which the flow had
+  read at +11.7 ps, so its candidate gave the chain heads 45 ps in place of
+  35 ps at the clock tree stage. That candidate's release build (run r32)
+  stopped in the hand-off's chip-level trial, whose top-level route to
+  ``trk_data[18]`` left two end-of-line keep-out markers at the block's pin
+  in all three of its cases, and no second build fitted before the release.
+  Release 3.1 therefore keeps the shift register, and the change, with its
+  review (design review, DR-52 to DR-58), the chain heads' margin and a route to
+  ``trk_data[18]`` that the trial accepts, is left for the next release.
+  Every unit and macro stays at full size, with ``LINK_COLUMNS`` = 2. No
+  other register group holds data that no output uses at the workload's
+  rate.
 
 Outcome
-  With the measures taken, the logic draws 1.1% less at both grades, so
-  the logic power goals are not met. They stand in ``tb/pending``, the
-  project's one list of open items, with their best figures and this cause. Two thirds of the logic's power is
-  register clock pins, register data and the tree at gates open in 97% of
-  cycles, which only fewer registers or fewer toggles per region would
-  lower. The hold cells fall to a quarter, leakage to 2.08 mW, and every
-  other figure of release 3.0 holds.
+  With the measures taken, the logic draws 1.1% less at both grades (run
+  r30), and with the indexed neutral storage it would draw 7.3% less (trial
+  r31), so the logic power goals are not met. They stand in
+  ``tb/pending``, the project's one list of open items, with their best
+  figures and this cause. Most of the logic's power is register clock pins,
+  register data and the tree at gates open in 97% of cycles, which only
+  fewer registers or fewer toggles per region would lower. The hold cells
+  fall to a quarter, leakage to 2.08 mW, and every other figure of release
+  3.0 holds.
