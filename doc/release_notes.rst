@@ -14,14 +14,18 @@ Release 3.1 is an all-layer revision for power, on release 3.0's function,
 outline, macro slots, pins and pin order, so the abstract stays a drop-in.
 One layout, built at 833 ps, is judged at 1.0 GHz and at 1.2 GHz. The
 design is in the design plan (section Power recovery). The RTL is release
-3.0's.
+3.0's: the indexed neutral storage that trial r31 measured was taken back
+after its candidate failed the chip-level trial (run r32).
 
 The figures come from run r29 (``runs/r29_release_3_1.rst``), which wrote
 both configurations' rows of ``runs/signoff.csv``, and from the release run
-r30 (``runs/r30_release_3_1.rst``). Runs r25 to r28 give release 3.0's power
-record and the measures (``runs/r25_power_record_3_0.rst``,
-``runs/r26_hold_at_cause.rst``, ``runs/r27_threshold_recovery.rst`` and
-``runs/r28_rvt_clock_tree.rst``).
+r30 (``runs/r30_release_3_1.rst``), the clean ``make signoff`` of commit
+0686cce, whose GDS is byte for byte r29's. Runs r25 to r28, r31 and r32
+give release 3.0's power record and the measures
+(``runs/r25_power_record_3_0.rst``, ``runs/r26_hold_at_cause.rst``,
+``runs/r27_threshold_recovery.rst``, ``runs/r28_rvt_clock_tree.rst``,
+``runs/r31_neutral_store_trial.rst`` and
+``runs/r32_neutral_store_candidate.rst``).
 
 Changed:
 
@@ -55,7 +59,12 @@ Open:
   Two thirds of the logic's power is register clock pins, register data
   and the tree, with the clock gates open in 97% of cycles on the
   full-rate workload. The column sums' neutral delay as indexed storage
-  (about 1.2 mW) is the largest measure left, and needs an RTL change.
+  saved 1.68 mW at 1.0 GHz and 2.02 mW at 1.2 GHz in trial r31 (7.3% in
+  all), and is the largest measure left. Its candidate stopped in the
+  chip-level trial on two end-of-line keep-out markers at ``trk_data[18]``
+  (run r32), and it needs the chain heads' 45 ps margin too.
+- The clock stage holds the port registers to the 41 ps window before
+  routing only (run r28).
 - Release 3.0's other open items stay.
 
 Release 3.0

@@ -21,7 +21,8 @@ northeast.
 Release 3.1 is one layout built at 833 ps and judged at both grades
 (`signoff/bolster_pfl.toml` at 1.0 GHz, `signoff/bolster_pfl_1200.toml` at
 1.2 GHz) in run r29, which wrote both configurations' rows of
-`runs/signoff.csv`, and in the release run r30. Every check and every own
+`runs/signoff.csv`, and in the release run r30 at commit 0686cce, whose GDS
+is byte for byte r29's. Every check and every own
 step passes but the logic power goals of the power recovery, which stand in
 `tb/pending` (SIGNOFF OPEN at both grades): the logic draws 1.1% less than
 in release 3.0, not 10%. Figures that rest on the SRAMs' typical-only
@@ -58,7 +59,8 @@ timing views are estimates.
 The RTL was frozen at commit e70f353. Since then it has taken only
 `LINK_PT_MIN` (release 1.3's change, in the sources from commit abda7bc) and
 `CONTROL.NEUTRAL_EN` (release 2.1's change, in the sources from commit
-36243ef), and the 1.2 GHz grade needed no RTL change. The outline sized at
+36243ef). Neither the 1.2 GHz grade nor the power recovery of release 3.1
+changed the RTL. The outline sized at
 freeze for 48% utilization over the L (design plan, section Sizes), the 16
 macro slots and all 854 pins are frozen data in `flow/frozen/`, written by
 `make freeze` from the final layout of run r04. The floorplan fails above
@@ -67,15 +69,12 @@ macro slots and all 854 pins are frozen data in `flow/frozen/`, written by
 ## Building and testing
 
 The test command is `make ci`. CI calls it from `.ci/run`, which first
-installs what the checks need, among it the distribution's numpy and scipy
-for the grid's drop analysis. `make ci` checks the model and the committed
-cases and runs the sign-off command on the sources (lock, design, bench,
-coverage and mutants). It runs the four-state reset run, the `ALIGN_ERRORS`
-saturation and `REGIONS` wrap benches with their bad cases, and the 1.2 GHz
-grade's bench. It takes the flow through global placement with the
-equivalence proof, the early sign-off check, the floorplan check and the
-scan flush, and tries each own check against its bad inputs. It takes about
-13 minutes (782 s at commit c063a71).
+installs what the checks need. `make ci` checks the model and the cases,
+runs the sign-off command on the sources (lock, design, bench, coverage and
+mutants), the reset, saturation, wrap and 1.2 GHz benches, the flow through
+global placement with the equivalence proof, the floorplan check and the
+scan flush, and each own check against its bad inputs. It takes about
+11 minutes (641 s at commit 0686cce).
 
 One target rebuilds every result from the committed files, `make signoff`,
 and a release is signed off with `make signoff SIGNOFF_FLAGS=--release`,
@@ -130,9 +129,10 @@ commit that adds its documents. The repository keeps no tags.
 | 2.0 | 5f6f028 | the commits after it, which add only documents | r16 |
 | 2.1 | 1199e4e | the commits after it, which add only documents | r18 |
 | 3.0 | 2d0b550 | the commits after it, which add only documents | r24 |
-| 3.1 | TBD | TBD | TBD |
+| 3.1 | 0686cce | the commits after it, which leave every file that the build reads as it was | r30 |
 
-Release 3.0 was built and signed off at 2d0b550, in run r24. Each release
+Release 3.1 was built at 0686cce and judged in run r30 (SIGNOFF OPEN, the
+logic power goals open), and release 3.0 at 2d0b550, in run r24. Each release
 is rebuilt from its own commit or by the next release's `make signoff`, and
 the release notes name the run that shows it.
 
@@ -143,7 +143,14 @@ the release notes name the run that shows it.
   1.2 GHz (run r29), 1.1% under release 3.0. Two thirds of the logic's
   power is register clock pins, register data and the clock tree, with the
   gates open in 97% of cycles at the full region rate (design plan, section
-  Power recovery). The rows stand in `tb/pending`.
+  Power recovery). The rows stand in `tb/pending`. The largest measure
+  left is an RTL change, the column sums' neutral delay as indexed storage,
+  which saved 1.68 and 2.02 mW in trial r31 (7.3% in all, still short of the
+  goals), but whose candidate failed the chip-level trial on `trk_data[18]`
+  (run r32).
+- The clock stage holds the port registers to the 41 ps window before
+  routing only; a routed layout outside it is caught by the sign-off's clock
+  check, not by the flow (run r28).
 - The synchronizers' MTBF rests on an assumed resolution constant, because
   the kit gives none for its flops (DR-46).
 - Every timing, power and IR figure that rests on the SRAMs' typical-only
@@ -155,14 +162,11 @@ the release notes name the run that shows it.
 - The mutant check leaves survivors, most of them clock enables held at 1,
   which no test in the locked bench can tell from the design.
 - A metal change changes 13 masks, because the detailed router leaves its M2
-  to M4 guides. A hold fix or the first use of a kind held once per island
-  would empty that island of the kind, which the floorplan check fails
-  (DR-38). A fix in a unit built 16 or 32 times, or a per-bit change wider
-  than about four bits in one place, stays an all-layer change.
-- The abstract gives the L only on a layer of type `OVERLAP`, which the
-  ASAP7 technology LEF lacks, so the chip places the regionizer with overlap
-  allowed and checks the clearance itself. The chip-level trial has no power
-  grid and no timing at the top, and the abstract carries no antenna figures.
+  to M4 guides, and a fix in a unit built 16 or 32 times or wider than about
+  four bits in one place stays an all-layer change (DR-38).
+- The abstract gives the L only on an `OVERLAP` layer, which the ASAP7
+  technology LEF lacks, so the chip checks the regionizer's clearance itself.
+  The chip-level trial has no power grid and no timing at the top.
 - A minimum input delay from each neighbour's own clock-to-output would
   remove most of the input hold cells, and needs agreeing before the
   constraints change (integration notes, contract C3).
