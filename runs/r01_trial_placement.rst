@@ -13,21 +13,21 @@ macros of 3,246 um2. The plan expected about 46,000 cells before scan. The
 pair units came out smaller than their budget (14,112 cells for 32 against
 22,000), since the squarer folds its partial products.
 
-=====================  =========  ========  ====================
-unit                   instances  cells     cell area (um2)
-=====================  =========  ========  ====================
-pair_unit              32         14,112    1,879
-track_tile             16         6,113     994
-share_divider          2          4,911     661
-column_sum             2          4,066     634
-candidate_assembly     1          3,114     483
-cluster_stage          1          1,160     266
-region_writer          2          985       227
-region_sequencer       1          711       115
-feedthrough            1          687       132
-top level and the rest            2,058     188
-total                             37,917    5,579
-=====================  =========  ========  ====================
+========================  =========  ========  ====================
+unit                      instances  cells     cell area (um2)
+========================  =========  ========  ====================
+pair_unit                 32         14,112    1,879
+track_tile                16         6,113     994
+share_divider             2          4,911     661
+column_sum                2          4,066     634
+candidate_assembly        1          3,114     483
+cluster_stage             1          1,160     266
+region_writer             2          985       227
+region_sequencer          1          711       115
+feedthrough               1          687       132
+top level and the rest               2,058     188
+total                                37,917    5,579
+========================  =========  ========  ====================
 
 With ``LINK_COLUMNS`` = 1 the same synthesis gives about 25,900 cells. Two
 columns come nearest the requirements' 52,000 cells, so ``LINK_COLUMNS`` stays
