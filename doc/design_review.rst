@@ -168,8 +168,9 @@ Second round
      - medium
      - ``cand_last`` was not defined when the region's last output beat has no
        valid lane, so a receiver could miss the end of a sparse region.
-     - Every accepted region gives exactly 8 output beats, ``cand_region`` on
-       all 8 and ``cand_last`` on the eighth, with or without valid lanes.
+     - Every accepted region that no reset cuts gives exactly 8 output
+       beats, ``cand_region`` on all 8 and ``cand_last`` on the eighth, with
+       or without valid lanes.
      - ``arithmetic`` (regions with few objects), every run's beat-by-beat
        check
 
@@ -272,8 +273,9 @@ testbench run, the flow step or the sign-off check that covers each.
        ``F + 19``, ``F + 25``), so a ``LINK_PT_MIN`` write followed within
        eight edges by a ``RADIUS2`` write can give a region the new radius
        with the old minimum.
-     - The interface note's timing table gives each register's edge, and a
-       hub that needs both together writes them a region apart.
+     - The interface note's timing table gives each register's edge, so a
+       region can take one of two settings written close together and not
+       the other.
      - ``link_pt_min``: writes at each offset from ``F + 2`` to ``F + 19``
    * - DR-22
      - high
@@ -581,13 +583,13 @@ below are its findings.
    * - DR-44
      - medium
      - The five-slice figure counted slots as regions. With whole regions
-       kept inside a 25 ns crossing a slice takes 3 regions a crossing at
-       either grade, so five slices carry 15 regions, not 18.75, and six
-       carry 18 at 1.0 GHz.
+       kept inside a 25 ns crossing a slice takes 2.25 regions a crossing at
+       1.0 GHz and 3 at 1.2 GHz, so five slices carry 15 regions, not 18.75,
+       and six carry 13.5 at 1.0 GHz.
      - The plan and the integration notes give 18.75 as the slots that five
        slices offer, and state that the regionizer must fill every slot,
        with slots running on across the crossings' edges, for five slices to
-       replace six.
+       carry that many regions.
      - bench ``workload`` at 0.833 ns (one region every 8 cycles over
        consecutive slots, rate 16)
    * - DR-45

@@ -46,8 +46,8 @@ linking and still give their charged candidates. At its reset value the block
 behaves as release 1.2 (version 1) for every input, apart from ``ID``, so a
 hub that never writes it needs no change. A region takes the value written at
 ``F + 10`` or earlier, ``RADIUS2`` at ``F + 19`` and ``RESOLUTION`` at
-``F + 25`` (interface note, Timing at the ports), so a hub that changes the
-minimum and the radius together writes them a region apart.
+``F + 25`` (interface note, Timing at the ports), so a region can take one
+of two settings written close together and not the other.
 
 Releases 2.1 and 3.0 read ``ID`` = 0x50460302 (version 3). Release 2.1 added
 ``CONTROL`` at word address 0x0007 with ``NEUTRAL_EN`` in bit 0, reset 1:
@@ -120,10 +120,10 @@ A chip that runs the block at 1.2 GHz must change the following:
   still performed at ``s + 2`` (interface note, Timing at the ports).
 * A 25 ns crossing lasts 30 cycles, 3.75 slots of 8 cycles. Five slices
   offer the 18.75 slots a crossing that six offer at 1.0 GHz, and they
-  replace six only if the regionizer fills every slot, with slots running
-  on across the crossings' edges (design review DR-44). With whole regions
-  kept inside a crossing a slice takes 3 regions a crossing at either
-  grade.
+  carry that many regions only if the regionizer fills every slot, with
+  slots running on across the crossings' edges (design review DR-44). With
+  whole regions kept inside a crossing a slice takes 2.25 regions a
+  crossing at 1.0 GHz and 3 at 1.2 GHz.
 * The supply current rises with the clock (contract C7).
 * Scan shift stays at 100 MHz.
 
@@ -146,23 +146,26 @@ C1. Slot grid and framing
   the cluster stream, with equal tags. Frames start on a grid of 8-cycle
   slots. After any reset the grid is set by the first edge, at edge ``k + 4``
   of contract C5 or later, at which both streams start a frame with equal
-  tags, and that pair is accepted whatever its tag. Slots
-  with no valid beat on either stream are empty and free, so three regions
-  fit a 25-cycle crossing as 8, 8 and 9 cycles. Tags rise by one from each
-  accepted region to the next. A frame off the grid, a lone or short frame,
-  a tag mismatch or a tag out of sequence is an alignment error: that slot
-  emits nothing, counts once in ``ALIGN_ERRORS`` and sets
-  ``STATUS.ALIGN_ERROR``, and the next good pair is accepted whatever its
-  tag. One bad frame therefore costs exactly one region, and the grid stays
-  where the reset set it. A neighbour that needs a new grid must reset the
-  block.
+  tags, and that pair sets the grid even when its slot has an alignment
+  error, and is accepted whatever its tag when the slot is good. Slots
+  with no valid beat on either stream are empty and free. At three regions a
+  25-cycle crossing a neighbour sends each region in the next free slot, so
+  the slots run on across the crossings' edges and one slot in 25 is empty.
+  Tags rise by one from each accepted region to the next. A frame off the
+  grid, a lone or short frame, a tag mismatch or a tag out of sequence is an
+  alignment error: that slot emits nothing, counts once in ``ALIGN_ERRORS``
+  and sets ``STATUS.ALIGN_ERROR``, and the next good pair is accepted
+  whatever its tag. One bad frame therefore costs only the slots that it
+  touches, one or two, and the grid stays where the reset set it. A
+  neighbour that needs a new grid must reset the block.
 
 C2. Feedthrough
   A beat of ``ft_in`` with bit 136 high, sampled at edge ``n``, changes
   ``ft_out`` at edge ``n + 2``, so the next slice samples it at edge
   ``n + 3``: exactly 3 cycles port to port, unread and unchanged. While
   ``ft_out[136]`` is low, ``ft_out[135:0]`` holds the last valid beat. A beat
-  sampled while the block is in reset is dropped, and ``ft_out[136]`` is low
+  sampled while the block is in reset is dropped, and so is a beat sampled
+  at ``j + 2`` or ``j + 3`` (contract C5). ``ft_out[136]`` is low
   in reset.
 
 C3. Port budgets
@@ -213,7 +216,10 @@ C5. Reset
   and ``k`` the first at which it is sampled high again, the block enters
   reset at edge ``j + 4`` and takes its first input beats at edge ``k + 4``.
   No port accepts a transfer while the block is in reset. A control request
-  during reset waits and is performed at edge ``max(s + 2, k + 4)``.
+  during reset waits and is performed at edge ``max(s + 2, k + 4)``. From
+  power-up until the first reset has acted (edge ``j + 4``) every output,
+  ``ctl_ack`` included, is undefined, and the hub raises no request before
+  that edge.
 
 C6. Scan
   8 chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en``

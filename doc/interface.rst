@@ -168,16 +168,18 @@ objects is padded with null records.
 
 A slot carries a region when both streams carry a good frame in it with equal
 tags, and the other edges of the slot have ``*_valid`` low. A slot in which
-neither stream has a valid beat is empty, which is how the neighbours fit
-three regions into a 25-cycle crossing. Every other slot has an alignment
-error: a frame off the grid, a lone frame, a tag mismatch between the streams
-or inside a frame, a short frame, a ``*_first`` inside a frame, a stray valid
-beat, or a tag out of sequence.
+neither stream has a valid beat is empty. At three regions a 25-cycle
+crossing a neighbour sends each region in the next free slot, and one slot in
+25 is empty. Every other slot has an alignment error: a frame off the grid, a
+lone frame, a tag mismatch between the streams or inside a frame, a short
+frame, a ``*_first`` inside a frame, a stray valid beat, or a tag out of
+sequence.
 
 Tags rise by one (modulo 256) from each accepted region to the next, whatever
 empty slots lie between them. After a reset and after every alignment error
 the sequence restarts: the next slot with a good pair of frames is accepted
-whatever its tag. One bad frame therefore costs exactly one region.
+whatever its tag. One bad frame therefore costs only the slots that it
+touches, one or two.
 
 A slot with an alignment error emits nothing. Its earlier beats may have been
 written into the slot's own memory banks, but no other region's data is
@@ -187,8 +189,8 @@ touched. Each such slot adds one to ``ALIGN_ERRORS`` and sets
 Candidate output
 ----------------
 
-Every accepted region gives exactly 8 output beats at consecutive edges, in
-the order of the input beats. Output beat ``b`` carries tracks ``2b`` and
+Every accepted region that no reset cuts gives exactly 8 output beats at
+consecutive edges, in the order of the input beats. Output beat ``b`` carries tracks ``2b`` and
 ``2b+1`` as the charged lanes and clusters ``2b`` and ``2b+1`` as the neutral
 lanes. On each of the 8 beats ``cand_region`` is the region's tag, and
 ``cand_last`` is high on the eighth beat alone, also when no lane of it is
@@ -211,33 +213,35 @@ Timing at the ports
 -------------------
 
 For a region whose first input beat is sampled at edge ``F`` (the first edge
-of its slot), with ``LINK_COLUMNS`` = 2:
+of its slot):
 
-=============================================  ==============================
-event                                          edge
-=============================================  ==============================
-last input beat sampled                        ``F + 7``
-first output beat changes                      ``F + 46``
-last output beat changes, ``cand_last`` high   ``F + 53``
-last ``RADIUS2`` write that the region uses    written at ``F + 19``
-last ``RESOLUTION`` write that it uses         written at ``F + 25``
-last ``LINK_PT_MIN`` write that it uses        written at ``F + 10``
-last ``CONTROL`` write that it uses            written at ``F + 25``
-=============================================  ==============================
+=============================================  =======================  =======================
+event                                          ``LINK_COLUMNS`` = 2     ``LINK_COLUMNS`` = 1
+                                               (as built)
+=============================================  =======================  =======================
+last input beat sampled                        ``F + 7``                ``F + 7``
+first output beat changes                      ``F + 46``               ``F + 62``
+last output beat changes, ``cand_last`` high   ``F + 53``               ``F + 69``
+last ``RADIUS2`` write that the region uses    written at ``F + 19``    written at ``F + 27``
+last ``RESOLUTION`` write that it uses         written at ``F + 25``    written at ``F + 33``
+last ``LINK_PT_MIN`` write that it uses        written at ``F + 10``    written at ``F + 18``
+last ``CONTROL`` write that it uses            written at ``F + 25``    written at ``F + 33``
+=============================================  =======================  =======================
 
-A neighbour samples the last candidate at edge ``F + 54``, so the region
-latency, from the last input beat to the last candidate, is 47 cycles, within
-the limit of 64. At full rate a region leaves every
-8 cycles. No access ever waits, whatever slots are empty.
+A neighbour samples the last candidate at edge ``F + 54`` (``F + 70`` with
+one column), so the region latency, from the last input beat to the last
+candidate, is 47 cycles (63 with one column), within the limit of 64. At full
+rate a region leaves every 8 cycles (16 with one column). No access ever
+waits, whatever slots are empty.
 
 A region uses one ``RADIUS2`` value for all of its 256
 pairs, one ``RESOLUTION`` and one ``NEUTRAL_EN`` value for all of its 16
 clusters and one ``LINK_PT_MIN`` value for all of its 16 tracks: the one held
 after the last write at or before the edge in the table. A later
 write applies from the next region on. A write is written at edge ``s + 2``
-of its access (Control port), so a write whose access is performed at
-``F + 10`` applies to the region of ``F`` and one performed at ``F + 11``
-applies from the next region on.
+of its access (Control port), so a ``LINK_PT_MIN`` write whose access is
+performed at ``F + 10`` (``F + 18`` with one column) applies to the region of
+``F`` and one performed an edge later applies from the next region on.
 
 Feedthrough
 -----------
@@ -248,8 +252,9 @@ samples it at edge ``n+3``: exactly 3 cycles port to port. The block neither
 reads nor changes the beat. Each stage takes data only with a valid beat, so
 while ``ft_out[136]`` is low, ``ft_out[135:0]`` keeps the data of the last
 valid beat that left. A beat sampled while the block is in reset is dropped,
-and ``ft_out[136]`` is low in reset. After power-up, ``ft_out[135:0]`` is undefined until
-the first valid beat leaves.
+and so is a beat sampled at ``j + 2`` or ``j + 3`` (``j`` as under Reset).
+``ft_out[136]`` is low in reset. After power-up, ``ft_out[135:0]`` is
+undefined until the first valid beat leaves.
 
 Reset
 -----
@@ -263,17 +268,22 @@ first edge at which it is sampled high again. Then:
 
 * At edge ``j + 4`` the block enters reset: every region in flight is dropped,
   and from that edge ``cand_valid``, ``cand_last``, ``cand_region``, ``cand_data`` and
-  ``ft_out[136]`` are zero.
+  ``ft_out[136]`` are zero, so a region being output ends there, without
+  ``cand_last``.
 * The block leaves reset so that the first input beat that is taken, on every
   stream, is the one sampled at edge ``k + 4``. A frame pair whose first beat
-  is sampled there is accepted and sets the slot grid. Earlier beats are
-  ignored and not counted.
+  is sampled there sets the slot grid, and is accepted when its slot is
+  good. Earlier beats are ignored and not counted.
 * The registers return to their reset values and ``STATUS.RESET_SEEN`` is set.
 * A reset never cuts a control handshake. An acknowledged access keeps
   ``ctl_ack`` and ``ctl_rdata`` until ``ctl_req`` falls. A request that is not
   yet acknowledged waits, and is performed after the reset ends, at edge
   ``max(s + 2, k + 4)``, and acknowledged one edge later. A write acknowledged
   before the reset is lost to it, which ``STATUS.RESET_SEEN`` tells the hub.
+
+From power-up until the first reset has acted (edge ``j + 4``) every output,
+``ctl_ack`` included, is undefined, and the hub raises no request before that
+edge.
 
 Control port
 ------------
@@ -303,6 +313,8 @@ Registers
 ---------
 
 Addresses are word addresses. Bits that the table does not name read 0.
+``REGIONS``, ``ALIGN_ERRORS`` and ``STATUS.ALIGN_ERROR`` are written at edge
+``F + S + 1`` of the slot that they count (``F + 9`` as built).
 
 =======  ================  ======  ==========  ==============================================
 addr     name              access  reset       content
@@ -332,13 +344,13 @@ Where requests meet
      - the read returns the value from before the edge
    * - ``RADIUS2`` or ``RESOLUTION`` write while a region is in the link phase
      - the region keeps one value throughout, as given under Timing at the ports
-   * - ``LINK_PT_MIN`` write while a region's tracks enter the link phase (``F + 11`` to ``F + 18``)
-     - the region keeps the value written at or before ``F + 10`` for all 16 tracks; the write applies from the next region on
+   * - ``LINK_PT_MIN`` write performed after the region's edge in the timing table, while its tracks enter the link phase
+     - the region keeps the value written at or before that edge (``F + 10``, or ``F + 18`` with one column) for all 16 tracks; the write applies from the next region on
    * - ``LINK_PT_MIN`` write and a reset
      - the reset returns ``LINK_PT_MIN`` to 0; a write that waited through the reset is performed after it, at ``max(s + 2, k + 4)``
-   * - ``CONTROL`` write performed at ``F + 25``, the edge at which the region's columns take ``NEUTRAL_EN``
+   * - ``CONTROL`` write performed at the region's edge in the timing table (``F + 25``, or ``F + 33`` with one column), at which its columns take ``NEUTRAL_EN``
      - the region uses the value written, for all 16 clusters
-   * - ``CONTROL`` write performed at ``F + 26``
+   * - ``CONTROL`` write performed one edge later (``F + 26``, or ``F + 34`` with one column)
      - the region keeps the value held before it; the write applies from the next region on
    * - ``CONTROL`` write and a reset
      - the reset returns ``NEUTRAL_EN`` to 1; a write that waited through the reset is performed after it, at ``max(s + 2, k + 4)``
@@ -351,6 +363,6 @@ Where requests meet
    * - ``STATUS`` write that waited through a reset
      - performed after the reset, so it can clear the ``RESET_SEEN`` bit that the reset set
    * - frame pair sampled at edge ``k + 4``
-     - accepted, and sets the slot grid
+     - sets the slot grid, and is accepted when its slot is good
    * - frame pair that starts before ``k + 4``
      - ignored, not counted

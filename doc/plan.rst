@@ -31,7 +31,8 @@ A region has 16 cluster columns, and the link array takes ``LINK_COLUMNS`` of
 them a cycle, so a slot lasts ``S = 16 / LINK_COLUMNS`` cycles. With two
 columns a slot is 8 cycles, the same as an input frame, and a 25-cycle bunch
 crossing holds three regions (24 cycles) with one cycle to spare. The
-neighbours fill the spare cycles with empty slots.
+neighbours send each region in the next free slot, so the slots run on across
+the crossings' edges and one slot in 25 is empty.
 
 Every schedule inside the block is fixed relative to the slot in which a
 region arrives, so no access ever waits and no region is ever stalled. This is
@@ -969,8 +970,9 @@ Release 3.0 adds a 1.2 GHz grade of the slice. A 25 ns crossing then lasts
 slices offer the 18.75 slots a crossing that six offer at 1.0 GHz. They
 carry that many regions only if the regionizer fills every slot, with slots
 running on across the crossings' edges. With whole regions kept inside a
-crossing a slice takes 3 regions a crossing at either grade, and five slices
-carry 15, against 18 for six at 1.0 GHz (integration notes, Speed grades).
+crossing a slice takes 2.25 regions a crossing at 1.0 GHz and 3 at 1.2 GHz,
+and five slices carry 15, against 13.5 for six at 1.0 GHz (integration
+notes, Speed grades).
 
 One layout is built at 833 ps and signed off twice:
 ``signoff/bolster_pfl.toml`` at the specification's 1.0 GHz and

@@ -35,7 +35,7 @@ simulation together.
        figures for interval, link columns, latency and feedthrough (DR-2)
      - 2,981
    * - ``empty_slots``
-     - the 8, 8, 9 pattern of three regions a crossing as slot usage, and
+     - three regions a crossing, each in the next free slot, and
        random gaps of 1 to 5 slots (DR-1, DR-2)
      - 2,654
    * - ``neighbours``
@@ -420,9 +420,9 @@ Known weaknesses
 * The wrap of ``REGIONS`` is tested only from a deposited count, not by
   counting 2^32 regions.
 * The saturation run uses lone frames alone. That every other kind of error
-  costs exactly one count is left to the bench's ``align`` run. It reads the
-  counter 8 empty slots after the last error, which the interface note does
-  not bound.
+  counts once for each slot that it touches is left to the bench's ``align``
+  run. It reads the counter 8 empty slots after the last error, later than
+  the edge at which the interface note has it written.
 * Scan capture is not simulated, only shift.
 * The clock gating bench takes its regions from the expected outputs of the
   cases and judges refused and cut frame pairs loosely. The control port's

@@ -61,12 +61,17 @@ timing views are estimates.
 | `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values | as 1.0 GHz | r29, CI |
 
 The RTL was frozen at commit e70f353. Since then it has taken only
-`LINK_PT_MIN` (release 1.3's change, in the sources from commit abda7bc) and
+`LINK_PT_MIN` (release 1.3's change, in the sources from commit abda7bc),
 `CONTROL.NEUTRAL_EN` (release 2.1's change, in the sources from commit
-36243ef). Neither the 1.2 GHz grade nor the power recovery of release 3.1
-changed the RTL. The outline sized at
-freeze for 48% utilization over the L (design plan, section Sizes), the 16
-macro slots and all 854 pins are frozen data in `flow/frozen/`, written by
+36243ef) and release 3.2's column sums (commits cf3a225 and 5bbabef), which
+store the neutral results in 19 indexed entries (27 with one column), with a
+wrapping write index and a decoded read. That storage's one-column build
+rests on simulation alone, and the release's three changes to the reviewed
+storage were not run through the review's side-by-side runs or its proof
+(verification notes, section Indexed neutral storage). Neither the 1.2 GHz
+grade nor the power recovery of release 3.1 changed the RTL. The outline
+sized at freeze for 48% utilization over the L (design plan, section Sizes),
+the 16 macro slots and all 854 pins are frozen data in `flow/frozen/`, written by
 `make freeze` from the final layout of run r04. The floorplan fails above
 52%, and the floorplan check holds the placed and final design to them.
 
@@ -162,8 +167,10 @@ the release notes name the run that shows it.
   views is an estimate, and the drop is static, with no current density
   check. At 1.2 GHz the memory path's part of the drop leaves about 2.8 mV of
   the 4 mV kept for what those views miss (DR-47).
-- Five slices replace six only if the regionizer fills every slot across the
-  crossings' edges (DR-44).
+- Five slices at 1.2 GHz carry the 18.75 regions a crossing of six at
+  1.0 GHz only if the regionizer fills every slot across the crossings'
+  edges; with whole regions kept inside a crossing five carry 15 and six
+  13.5 (DR-44).
 - The mutant check leaves survivors, most of them clock enables held at 1,
   which no test in the locked bench can tell from the design.
 - A metal change changes 13 masks, because the detailed router leaves its M2
