@@ -651,7 +651,7 @@ below are its findings.
        about the spread.
      - The fix was laid out twice (runs r20 and r21: +59.7 and +53.6 ps at
        SS, hold at FF +4.8 and +10.1 ps), r20 ran the whole sign-off at
-       1.2 GHz, and the release runs sign off both grades.
+       1.2 GHz, and the release runs judge both grades.
      - runs r20 and r21 and the release runs
    * - DR-49
      - low

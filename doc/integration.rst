@@ -60,7 +60,7 @@ section Registers.
 Speed grades
 ------------
 
-From release 3.0 one layout is signed off at two grades: the
+From release 3.0 one layout is judged at two grades: the
 specification's 1.0 GHz and a 1.2 GHz grade. The function, the pins and the
 abstract are the same at both, so the grade is chosen by the chip's clock
 and the constraints that go with it.

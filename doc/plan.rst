@@ -974,7 +974,7 @@ crossing a slice takes 2.25 regions a crossing at 1.0 GHz and 3 at 1.2 GHz,
 and five slices carry 15, against 13.5 for six at 1.0 GHz (integration
 notes, Speed grades).
 
-One layout is built at 833 ps and signed off twice:
+One layout is built at 833 ps and judged twice:
 ``signoff/bolster_pfl.toml`` at the specification's 1.0 GHz and
 ``signoff/bolster_pfl_1200.toml`` with ``func`` at 0.833 ns. The outline,
 the 16 macro slots, every pin and the pin order stay frozen, and the

@@ -2,7 +2,7 @@ Release notes
 =============
 
 BOLSTER-PFL is released as a hard block, named by the commit that was built
-and signed off and by the commit that adds its documents (README, section
+and judged and by the commit that adds its documents (README, section
 Releases). Each release below gives what it changed, what it closed and what
 it left open, with the run records that back its figures. Figures that rest
 on the SRAMs' typical-only timing views are estimates.
@@ -21,7 +21,11 @@ DR-58) and the clock gating bench in the verification notes.
 
 The figures come from the release run r37 (``runs/r37_release_3_2.rst``),
 the clean ``make signoff`` of commit fc54437 with ``--record``, which wrote
-both configurations' rows of ``runs/signoff.csv``. Runs r33 to r36 give the
+both configurations' rows of ``runs/signoff.csv``. Run r38
+(``runs/r38_release_3_2_bars.rst``), the clean ``make signoff`` of commit
+006ed07 with ``--release``, judged the same build at the release bars:
+SIGNOFF FAIL at both grades on the logic power goals alone, so release 3.2
+is not signed off. Runs r33 to r36 give the
 pin access diagnosis, the port budgets' reference register, the candidate
 and the routed hold stage's target (``runs/r33_pin_access.rst``,
 ``runs/r34_port_budget_reference.rst``,
@@ -63,12 +67,16 @@ Closed:
 
 Open:
 
-- The logic power goals, in ``tb/pending``, with the figures of run r37.
-- With the clock gating bench, the mutant check's figure that binds at a
-  ``--release`` run, which counts the design's own bench alone, is 83.3%
-  in the default draw, under its bar of 85%: the gate mutants that the
-  extra bench catches are no longer replaced by others that the locked
-  bench catches. The releases so far were judged without ``--release``.
+- The logic power goals, in ``tb/pending``, with the figures of run r37;
+  they fail the release bars (run r38), so release 3.2 is not signed off.
+- At the release bars the mutant check counts the design's own bench alone
+  and reads 90.0% (27 of 30) and 100% in control logic (run r38), over its
+  bars. A run without ``--release`` notes 83.3% for the own bench alone in
+  the same draw, since two gate mutants in it are caught by the clock gating
+  bench alone; the release run sets them aside or proves them and redraws.
+  Releases 1.0 to 3.0 were judged with ``--release`` (runs r06 to r24,
+  SIGNOFF PASS); releases 3.1 and 3.2 were judged without it (runs r30 and
+  r37, SIGNOFF OPEN), and release 3.2 also with it (run r38, SIGNOFF FAIL).
 - A one-column build of the storage rests on simulation, since its proof
   did not finish.
 - The flow reads output hold about 14 ps below the sign-off, the clock
@@ -90,8 +98,9 @@ after its candidate failed the chip-level trial (run r32).
 The figures come from run r29 (``runs/r29_release_3_1.rst``), which wrote
 both configurations' rows of ``runs/signoff.csv``, and from the release run
 r30 (``runs/r30_release_3_1.rst``), the clean ``make signoff`` of commit
-0686cce, whose GDS is byte for byte r29's. Runs r25 to r28, r31 and r32
-give release 3.0's power record and the measures
+0686cce, whose GDS is byte for byte r29's. Both gave SIGNOFF OPEN with the
+logic power goals open, so release 3.1 is not signed off. Runs r25 to r28,
+r31 and r32 give release 3.0's power record and the measures
 (``runs/r25_power_record_3_0.rst``, ``runs/r26_hold_at_cause.rst``,
 ``runs/r27_threshold_recovery.rst``, ``runs/r28_rvt_clock_tree.rst``,
 ``runs/r31_neutral_store_trial.rst`` and

@@ -399,7 +399,7 @@ the write index stays at 18 or below. No output differed, and a copy that
 reads one entry too far back failed all three (design review, DR-52 to
 DR-58). The proof for one column (27 entries) did not finish within its
 limit, so a build with ``LINK_COLUMNS`` = 1 rests on the side-by-side
-simulation alone. The block is built and signed off with ``LINK_COLUMNS`` =
+simulation alone. The block is built and judged with ``LINK_COLUMNS`` =
 2.
 
 The review ran on the storage of trial r31. The release changes it in three
@@ -429,11 +429,15 @@ Known weaknesses
   gate is not judged at the edge before a reset, where an access may start
   and be dropped.
 * The sign-off command counts an extra bench in its mutant check but not at a
-  release. With the clock gating bench the default draw reads ``all: 83.3% by
-  the design's own bench alone, which is what binds at a release``
-  (``so_mut_after``), under the bar of 85%, because the gate mutants that the
-  bench catches are no longer set aside or proved and replaced. No release
-  run has been made with it.
+  release. Without ``--release`` the default draw reads 27 of 30 and notes
+  ``all: 83.3% by the design's own bench alone, which is what binds at a
+  release``, since two gate mutants in it are caught by the clock gating
+  bench alone (``so_mut_after``, and again at commit 006ed07). The release
+  run r38 (``--release``) sets one of them aside and proves the other,
+  redraws, and reads 27 of 30 (90.0%) and 20 of 20 in control logic by the
+  design's own bench, over the bars of 85% and 70%. So the note's figure is
+  not the release's, and the gate mutants that only the clock gating bench
+  catches are not counted at a release.
 * The bench drives a sequence number into ``ft_in[23:0]`` that never reaches
   4096, so bits 12 to 23 of the feedthrough stay 0, and a mutant that holds
   one of them at 0 survives (a draw with seed 2 on the release 2.1 copy).

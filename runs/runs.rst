@@ -389,3 +389,13 @@ tree. Every figure rests on the typical-only SRAM views and is an estimate.
      - 0
      - 7,119.9 placed
      - ``r37_release_3_2.rst``
+   * - r38
+     - 006ed07
+     - release 3.2, clean ``make signoff`` with ``--release``: FAIL at both grades on the logic power goal alone, record 21 of 21, mutants 90% and 100% by the design's own bench, every own step passed
+     - +194.0 (1.0 ns), +27.0 (833 ps)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,119.9 placed
+     - ``r38_release_3_2_bars.rst``

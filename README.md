@@ -7,7 +7,7 @@ radius in eta and phi, shares each cluster's energy among its linked tracks
 in proportion to their pT, and emits 16 charged and up to 16 neutral
 candidates. It also carries the regionizer's 137-bit stream to the next slice
 in exactly 3 cycles. The block is built flat in ASAP7 on an L-shaped outline
-with 16 SRAM macros, and one layout is signed off at the specification's
+with 16 SRAM macros, and one layout is judged at the specification's
 1.0 GHz and at a 1.2 GHz grade.
 
 ![routed layout](runs/r37_final.png)
@@ -20,16 +20,22 @@ northeast.
 
 Release 3.2 is one layout built at 833 ps and judged at both grades in the
 release run r37, the clean `make signoff --record` of commit fc54437, which
-wrote both configurations' rows of `runs/signoff.csv`. Every check passes
-but the logic power goals, which stand in `tb/pending` (SIGNOFF OPEN at both
-grades): 25.63 mW against 24.5 mW at 1.0 GHz and 30.76 mW against 29.5 mW at
-1.2 GHz, 6.0% under release 3.0. Setup at SS is +194.0 ps and +27.0 ps,
-hold at FF +8.5 ps in both modes, 645 hold cells, port skew 29.6 ps, static
-drop 1.34% and 1.59%, utilization 49.52% at the floorplan (the 52% ceiling
-holds that figure). Every own step passed in r37 but the bus plan, which
-passes with its top-level legs updated after fc54437. The table below gives
-release 3.1's figures (run r29) where r37 is not named; the release notes
-give release 3.2's lists. Figures that rest on the SRAMs' typical-only
+wrote both configurations' rows of `runs/signoff.csv`, and in run r38, the
+clean `make signoff SIGNOFF_FLAGS=--release` of commit 006ed07, which builds
+from the same files (only the bus plan's entries, which its own check reads,
+differ). Release 3.2 is not signed off. Every check passes but the logic
+power goals, which stand in `tb/pending`: SIGNOFF OPEN at both grades in
+r37, and SIGNOFF FAIL at both under the release bars in r38, where nothing
+may be open. They read 25.63 mW against 24.5 mW at 1.0 GHz and 30.76 mW
+against 29.5 mW at 1.2 GHz, 6.0% under release 3.0. At the release bars the
+mutant check, which then counts the design's own bench alone, passes with
+90.0% against 85% (r38). Setup at SS is +194.0 ps and +27.0 ps, hold at FF
++8.5 ps in both modes, 645 hold cells, port skew 29.6 ps, static drop 1.34%
+and 1.59%, utilization 49.52% at the floorplan (the 52% ceiling holds that
+figure). Every own step passed in r38; in r37 all but the bus plan, whose
+top-level legs were updated after fc54437. The table below gives release
+3.1's figures (run r29) where neither r37 nor r38 is named; the release
+notes give release 3.2's lists. Figures that rest on the SRAMs' typical-only
 timing views are estimates.
 
 | target | required | 1.0 GHz | 1.2 GHz | run |
@@ -55,7 +61,7 @@ timing views are estimates.
 | die area (bounding box), frozen at RTL freeze | 26,531 to 26,533 um2 | 26,532 um2, 206.01 x 128.79 um | as 1.0 GHz | r29 |
 | cells | about 52,000 | 40,742 synthesized, 44,993 placed with the spares, taps and repair cells | as 1.0 GHz | r29 |
 | coverage, lines and branches | 90% | 100%, 100% | judged at 1.0 GHz | r29 |
-| mutants caught | 85%, 70% in control | 90.0%, 100% | judged at 1.0 GHz | r29 |
+| mutants caught | 85%, 70% in control | 90.0% (27 of 30), 100% (20 of 20) by the design's own bench alone, at the release bars | judged at 1.0 GHz | r38 |
 | DRC, LVS, routing | clean | 0 violations, LVS and routing pass | as 1.0 GHz | r29 |
 | `ALIGN_ERRORS` saturation | holds at 0xFFFF | holds after 66,135 errors | as 1.0 GHz | own run, CI |
 | `REGIONS` across bit 29 and the wrap | counts through both | counts through both from deposited values | as 1.0 GHz | r29, CI |
@@ -126,38 +132,36 @@ network and hold stage.
 
 ## Releases
 
-A release is named by the commit that was built and signed off, and by the
-commit that adds its documents. The repository keeps no tags.
+A release is named by the commit that was built and judged, and by the
+commit that adds its documents. The repository keeps no tags. Only the
+releases whose run gave SIGNOFF PASS under the release bars are signed off.
 
-| release | built and signed off | documents | run |
-|---|---|---|---|
-| 1.0 | 5bcf21e | a307058 | r06 |
-| 1.1 | ceb0d09 | 0998734 | r08 |
-| 1.2 | 91b06ca | the commits after it, which add only documents | r10 |
-| 1.3 | b695c5d | the commits after it, which add only documents | r12 |
-| 2.0 | 5f6f028 | the commits after it, which add only documents | r16 |
-| 2.1 | 1199e4e | the commits after it, which add only documents | r18 |
-| 3.0 | 2d0b550 | the commits after it, which add only documents | r24 |
-| 3.1 | 0686cce | the commits after it, which leave every file that the build reads as it was | r30 |
-| 3.2 | fc54437 | the commits after it, which change only the bus plan's entries and documents | r37 |
+| release | built | documents | run | verdict |
+|---|---|---|---|---|
+| 1.0 | 5bcf21e | a307058 | r06 | SIGNOFF PASS, `--release` |
+| 1.1 | ceb0d09 | 0998734 | r08 | SIGNOFF PASS, `--release` |
+| 1.2 | 91b06ca | the commits after it, which add only documents | r10 | SIGNOFF PASS, `--release` |
+| 1.3 | b695c5d | the commits after it, which add only documents | r12 | SIGNOFF PASS, `--release` |
+| 2.0 | 5f6f028 | the commits after it, which add only documents | r16 | SIGNOFF PASS, `--release` |
+| 2.1 | 1199e4e | the commits after it, which add only documents | r18 | SIGNOFF PASS, `--release` |
+| 3.0 | 2d0b550 | the commits after it, which add only documents | r24 | SIGNOFF PASS, `--release` |
+| 3.1 | 0686cce | the commits after it, which leave every file that the build reads as it was | r30 | SIGNOFF OPEN without `--release`: not signed off, the logic power goals missed |
+| 3.2 | fc54437 | the commits after it, which change only the bus plan's entries and documents | r37, r38 | SIGNOFF OPEN with `--record` (r37), SIGNOFF FAIL with `--release` (r38): not signed off, the logic power goals missed |
 
-Release 3.1 was built at 0686cce and judged in run r30 (SIGNOFF OPEN, the
-logic power goals open), and release 3.0 at 2d0b550, in run r24. Each release
-is rebuilt from its own commit or by the next release's `make signoff`, and
-the release notes name the run that shows it.
+Each release is rebuilt from its own commit or by the next release's
+`make signoff`, and the release notes name the run that shows it.
 
 ## Open items
 
-- The logic power goals of release 3.1 (10% under release 3.0) are missed:
-  26.96 mW against 24.5 mW at 1.0 GHz and 32.36 mW against 29.5 mW at
-  1.2 GHz (run r29), 1.1% under release 3.0. Two thirds of the logic's
-  power is register clock pins, register data and the clock tree, with the
-  gates open in 97% of cycles at the full region rate (design plan, section
-  Power recovery). The rows stand in `tb/pending`. The largest measure
-  left is an RTL change, the column sums' neutral delay as indexed storage,
-  which saved 1.68 and 2.02 mW in trial r31 (7.3% in all, still short of the
-  goals), but whose candidate failed the chip-level trial on `trk_data[18]`
-  (run r32).
+- Release 3.2 misses the release bars, and is not signed off, on the logic
+  power goals (10% under release 3.0) alone: 25.63 mW against 24.5 mW at
+  1.0 GHz and 30.76 mW against 29.5 mW at 1.2 GHz, 6.0% under release 3.0
+  (SIGNOFF FAIL under `--release`, run r38). With the neutral delay stored in
+  indexed entries, two thirds of the logic's power is still register clock
+  pins, register data and the clock tree, with the pipeline groups' gates
+  open in 97% of cycles at the full region rate (design plan, section
+  Release 3.2). The rows stand in `tb/pending`. Release 3.1 missed the same
+  goals with 26.96 mW and 32.36 mW (run r29).
 - The clock stage holds the port registers to the 41 ps window before
   routing only; a routed layout outside it is caught by the sign-off's clock
   check, not by the flow (run r28).
@@ -171,8 +175,14 @@ the release notes name the run that shows it.
   1.0 GHz only if the regionizer fills every slot across the crossings'
   edges; with whole regions kept inside a crossing five carry 15 and six
   13.5 (DR-44).
-- The mutant check leaves survivors, most of them clock enables held at 1,
-  which no test in the locked bench can tell from the design.
+- The mutant check's default draw leaves three survivors at the release
+  bars (run r38), none a clock gate: `ctl_rdata[29]` stuck at 0, bit 6 of a
+  track link macro's address stuck at 1 and the reset term of the
+  sequencer's minimum pT copy. A run without `--release` counts the clock
+  gating bench too and notes 83.3% for the design's own bench alone, which
+  it says binds at a release; the release run itself proves or sets aside
+  the gate mutants that only that bench catches, redraws, and reads 90.0%
+  (verification notes, Known weaknesses).
 - A metal change changes 13 masks, because the detailed router leaves its M2
   to M4 guides, and a fix in a unit built 16 or 32 times or wider than about
   four bits in one place stays an all-layer change (DR-38).
